@@ -99,7 +99,7 @@ module kva
   logic [BANKS-1:0][LANES-1:0]   bank_grant;
   logic [LANES-1:0][BANKS-1:0]   lane_grants;
   logic [LANES-1:0]              dispatch_grant;
-  logic [BANKS-1:0][15:0]        bank_entry;
+  logic [BANKS-1:0][PAGE_W:0]    bank_entry;
 
   // Command unit to banks
   logic [1:0]                    bank_cmd_valid;
@@ -160,7 +160,6 @@ module kva
     assign dispatch_grant[lane] = |lane_grants[lane];
 
     kva_lane #(
-      .LANE          (lane),
       .CACHE_ENTRIES (CACHE_ENTRIES)
     ) u_lane (
       .clk                 (core_clk),

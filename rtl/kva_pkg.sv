@@ -26,7 +26,7 @@ package kva_pkg;
   // Port fields
   // ==========================================================================
   typedef struct packed {
-    logic [SEQ_W-1:0]   sequence;
+    logic [SEQ_W-1:0]   sequence_id;
     logic [BLOCK_W-1:0] block;
     logic [TAG_W-1:0]   tag;
   } gather_req_t;
@@ -39,7 +39,7 @@ package kva_pkg;
 
   typedef struct packed {
     logic [2:0]          opcode;
-    logic [SEQ_W-1:0]    sequence;
+    logic [SEQ_W-1:0]    sequence_id;
     logic [SEQ_W-1:0]    parent;
     logic [TOKENS_W-1:0] tokens;
     logic [TAG_W-1:0]    tag;
@@ -75,19 +75,19 @@ package kva_pkg;
   // ==========================================================================
   // Block table
   // ==========================================================================
-  // Entry: valid, three unused bits, page. Word: four entries, entry 0 in [15:0].
+  // Entry: valid, four unused bits, page. Word: four entries, entry 0 in [15:0].
   typedef struct packed {
     logic              valid;
     logic [3:0]        unused;
     logic [PAGE_W-1:0] page;
   } table_entry_t;
 
-  function automatic logic [BANK_W-1:0] bank_of(input logic [SEQ_W-1:0] sequence, input logic [BLOCK_W-1:0] block);
-    return block[3:0] ^ sequence[3:0];
+  function automatic logic [BANK_W-1:0] bank_of(input logic [SEQ_W-1:0] sequence_id, input logic [BLOCK_W-1:0] block);
+    return block[3:0] ^ sequence_id[3:0];
   endfunction
 
-  function automatic logic [WORD_W-1:0] word_of(input logic [SEQ_W-1:0] sequence, input logic [BLOCK_W-1:0] block);
-    return {sequence, block[6]};
+  function automatic logic [WORD_W-1:0] word_of(input logic [SEQ_W-1:0] sequence_id, input logic [BLOCK_W-1:0] block);
+    return {sequence_id, block[6]};
   endfunction
 
   function automatic logic [1:0] entry_of(input logic [BLOCK_W-1:0] block);

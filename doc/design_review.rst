@@ -1,0 +1,203 @@
+=========================
+Hongze-KVA Design Review
+=========================
+
+.. sectnum::
+
+The plan of Hongze-KVA was reviewed before design work by working concrete
+cases through it: area and pin counts against the floorplan, timing budgets,
+clock and power plans, and the design's own hazards. Findings R1 to R13 come
+from that review, and S1 to S5 from a second review of the plan. Each
+finding stands with its failing case, its severity, the change made to the
+design and the test or run that covers it. The fixes are part of the
+Hongze-KVA Block Specification.
+
+Findings
+========
+
+The findings are listed in the following table. A serious finding breaks a
+requirement or loses data, and a minor one gives a wrong figure or removes a
+margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Eight lanes gather on eight banks each cycle while appends and releases
+       stream. With the command unit at fixed priority, about 2.5 command
+       slots per cycle take a lane's bank half the time, leaving 6 to 6.75
+       translations per cycle.
+     - Serious
+     - Lanes have priority at a bank. Command accesses wait in a holding
+       register per bank and channel for an idle slot and win once after
+       16 cycles.
+     - ``+test=workload`` (``translations_per_cycle`` at least 8 while
+       commands stream)
+   * - R2
+     - With counts equal to references, each allocation writes 1 and each
+       release writes its decrement. Pages popped in order fall in one count
+       macro, so only 0.5 to 0.75 of each per cycle remain.
+     - Serious
+     - Counts are stored as references minus one, a free page at 0, so
+       neither an allocation nor a release that frees its page writes a
+       count.
+     - ``+test=workload`` (allocations and releases per cycle),
+       ``kva_alloc`` model
+   * - R3
+     - A release invalidates at its start. A lane then misses on the still
+       valid entry of block 127 and fills its cache. After the page is freed
+       and reused, the lane hits the stale entry after the completion. A
+       copy-on-write append has the same window.
+     - Serious
+     - Invalidate after the command's last table write, mark the sequence's
+       misses in flight not fillable, let the invalidate beat a fill in the
+       same cycle, and complete after the invalidate.
+     - ``kva_coherence`` model, ``+test=coherence``
+   * - R4
+     - ``copy_ready`` stays low for 30 cycles while the copy-on-write append
+       completes. The engine reads the new page before it is filled, and a
+       release of the parent meanwhile frees and reuses the source.
+     - Serious
+     - Complete only after the copy handshake, keep the source's reference
+       until then, and require in the interface that an accepted copy
+       finishes before any later access to either page.
+     - ``+test=cow``
+   * - R5
+     - 2,048 is 409 x 5 + 3, so after reset three pages sit in a partial word
+       register and cannot be popped. Allocation 2,046 finds the read-ahead
+       buffer empty with a free count of 3, and at exhaustion an append can
+       deadlock.
+     - Serious
+     - Each push writes its own slot through the bit mask, a push into a word
+       already read ahead is forwarded, and a pop is granted only for a page
+       in the read-ahead buffer.
+     - ``+test=exhaust``, ``kva_alloc`` model
+   * - R6
+     - In A1 with the low flag set, a refused new-sequence append holds the
+       in-order grow engine, so an append to a running sequence behind it
+       stalls, and A1 cannot add the registers to fix it.
+     - Serious
+     - A four-entry command queue dispatches past busy sequences, and a
+       refused command leaves the grow engine (by parking, see S1).
+     - ``+test=exhaust`` (an append waits on an empty pool while a fork and a
+       release of other sequences complete). The A1 run of the stall is not
+       written yet.
+   * - R7
+     - ``core_rst_n`` falls just after an edge with a gather valid and ready.
+       A two-flop synchronizer with synchronous reset keeps ready high until
+       the third edge, so requests are taken and lost.
+     - Serious
+     - The synchronizers assert asynchronously and clear every handshake
+       output flop asynchronously. Those flops stay out of scan, and
+       recovery and removal are timed.
+     - ``+test=reset_core``, ``+test=reset_cfg``, ``+test=reset_both``,
+       recovery and removal in the sign-off timing check (not run yet,
+       needs the routed design)
+   * - R8
+     - 2,048 free pages divided by 64 is 32, which reads 0 in the 5-bit free
+       level, so the first completion after reset reports an empty pool.
+     - Minor
+     - The free level is held at 31.
+     - ``+test=order`` (first completion after reset)
+   * - R9
+     - With a response stage at E6 the response handshake falls at E7, so
+       the latency is 7 with no margin, and an added wire stage would need a
+       ninth FIFO entry.
+     - Minor
+     - Latency is counted handshake to handshake, and the return mux and the
+       response register share E5, giving 6. Eight FIFO entries cover 6 or 7.
+     - ``+test=workload`` (``translation_latency_cycles`` at most 7)
+   * - R10
+     - Each inner channel of 12 um serves four banks. About 128 um2 of logic
+       per bank fills 76% of its rows before repair and 82 to 95% after.
+     - Serious
+     - Inner channels are 18 um and outer ones 12 um, and the per-lane
+       dispatch registers sit in a band south of the array.
+     - First placement run, channel density from the floorplan check. Not
+       covered yet, because no placement has been run.
+   * - R11
+     - The banks put 32 mW into about 0.016 mm2. Scaled from 2.7% at
+       1.6 W/mm2 with one feed point per 50 um bump, the drop over the array
+       is 3.5 to 4.1%, and short channel rail segments without a strap are
+       unconnected supply.
+     - Serious
+     - A strap pair in every macro channel, straps over each macro column,
+       feed points modeled as 16 um pads on the M9 straps at 40 um, and a
+       stronger grid over the array rather than another feed.
+     - Sign-off ``ir`` check at ``kva``, the early grid check in CI, and
+       ``check_power_grid`` on both rails in the grid stage. Not covered
+       yet, because no grid has been built in a run.
+   * - R12
+     - Inside the array, rows exist only in channels about 45 um apart. A
+       32 um grid lands clusters in two of five channels, and a point in the
+       second channel is about 45 um from the nearest cluster.
+     - Serious
+     - A cluster column in every macro channel at most 32 um apart, a 24 um
+       grid elsewhere, distance measured Manhattan, and a script that reports
+       the worst row site.
+     - Spare coverage script on the placed design. Not covered yet,
+       because spare cells are placed in a later stage and the script is not
+       written.
+   * - R13
+     - Hold buffers on about 2,200 macro inputs, scan hold repair, taps and
+       the clock tree add 15,000 to 20,000 instances after synthesis, while
+       the cache entries move the count by only -1,900 to +3,800.
+     - Serious
+     - Count the final netlist without fill, taps and end caps, forecast it
+       from the first placement's growth, set ``CACHE_ENTRIES`` once from the
+       forecast, and report any gap.
+     - First synthesis and placement records in ``runs/``. Not covered yet,
+       because neither has been run.
+   * - S1
+     - With the A0 pool empty, or in A1 with the low flag set and four
+       new-sequence appends waiting, four refused commands that return to the
+       queue fill it. ``seq_cmd_ready`` stays low, no release can enter to
+       free pages, and the block hangs.
+     - Serious
+     - A refused command parks in its sequence's descriptor and frees its
+       queue entry. Later commands to that sequence complete BUSY, except a
+       release, which cancels the parked command (CANCELLED) and runs. Parked
+       commands are retried when a page is available and the grow engine is
+       idle.
+     - ``+test=exhaust``, ``kva_alloc`` model
+   * - S2
+     - A fork from P to C waits behind a busy P. A later append to C finds C
+       not busy, is dispatched first and runs on an empty sequence.
+     - Serious
+     - A command is dispatched only when its sequences are not busy and no
+       older waiting command names any of them.
+     - ``+test=order``, ``kva_alloc`` model
+   * - S3
+     - If the copy-on-write page Q enters the table before the copy
+       handshake, a gather returns Q while ``copy_ready`` is low and the data
+       has not been copied.
+     - Serious
+     - The order is copy handshake, table write, invalidate, release of the
+       source reference, completion. Q is never in the table before the copy
+       handshake.
+     - ``+test=cow``, ``kva_coherence`` model
+   * - S4
+     - A spare flop placed on a gated leaf, such as that of the configuration
+       registers, is clocked only while its gate is enabled, so it cannot
+       hold the A1 sticky bit set by a count overflow at any cycle.
+     - Serious
+     - Spare flops are connected only to leaves with no clock gate between
+       them and the clock pin, checked on the routed A0 database by the
+       spare-cell script.
+     - Spare-cell script on the routed A0 database. Not covered yet, because
+       spare cells are placed in a later stage and the script is not
+       written.
+   * - S5
+     - Counters clocked by cfg_clk sample core events at half rate, so an
+       append of 8 blocks, allocating in 8 consecutive core cycles, adds 4
+       to ``PAGE_ALLOCATIONS``.
+     - Minor
+     - Counters count in core_clk flops and are read by cfg_clk as ordinary
+       synchronous paths.
+     - ``+test=axi`` (an 8-block append adds exactly 8)

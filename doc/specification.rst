@@ -1,0 +1,1160 @@
+==============================
+Hongze-KVA Block Specification
+==============================
+
+.. sectnum::
+
+Hongze-KVA is the paged KV-cache block allocator and table walker of the
+inference accelerator. Each of the eight copies on the chip owns a pool of
+2,048 physical pages of 64 tokens and maps 128 sequences of up to 128 logical
+blocks onto them. Eight translation lanes turn gathers from the attention
+engine into page numbers, a sequence-command unit appends, forks and releases
+sequences, and an allocator keeps the free list and the reference counts. The
+block is one flat level named ``kva``, built in ASAP7 for a core clock of
+800 MHz, with about 48,000 standard-cell instances and 23 SRAM macros.
+Revision A1, named ``kva_a1``, is a metal-only respin of the routed A0
+database.
+
+Ports, fields, registers and the outcome wherever two requests meet are fixed
+in the Hongze-KVA Interface Specification and are not repeated here.
+
+Design
+======
+
+The block contains the units in the following table. Each unit is one module
+in its own file, and every SRAM, clock gate and synchronizer is instantiated
+through a wrapper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 8 50
+
+   * - Unit
+     - Module
+     - Copies
+     - Contents
+   * - Lane
+     - ``kva_lane``
+     - 8
+     - Input register, recent-translation cache, bank hash, dispatch
+       register, return mux, eight-entry response FIFO
+   * - Bank
+     - ``kva_bank``
+     - 16
+     - Arbiter over eight lanes and two command channels, address and
+       write-data mux, one table macro, entry select, output and return
+       registers, initialization counter
+   * - Sequence-command unit
+     - ``kva_seq_cmd``
+     - 1
+     - Command queue and dispatch, held-sequence list and parked vector, grow
+       engine, release engine, descriptor macro, completion queue, copy
+       command register, invalidate broadcast
+   * - Allocator
+     - ``kva_alloc``
+     - 1
+     - Circular free list with read-ahead buffer, free count and
+       low-free-pages flag, reference-count pipeline with bypass,
+       initialization sequencer
+   * - Configuration
+     - ``kva_cfg``
+     - 1
+     - AXI4-Lite slave and registers on cfg_clk, counters and status flops on
+       core_clk
+   * - Wrappers
+     - ``kva_sram_256x64``, ``kva_rf_128x64``, ``kva_clock_gate``,
+       ``kva_sync``
+     -
+     - Kit macro and cell instances
+
+The one sizing parameter is ``CACHE_ENTRIES``, the number of entries in each
+lane cache. It is 8 by default and may take any value from 4 to 16. Its final
+value is set once, as described in `Instance count`_.
+
+Gather pipeline
+===============
+
+Stages
+------
+
+Latency is counted from the request handshake to the response handshake with
+``gather_rsp_ready`` high. Edge E0 is the request handshake, and each later
+edge registers the work of the cycle before it, as given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 12 45 16 20
+
+   * - Edge
+     - Stage
+     - Work in the cycle ending at the edge
+     - Place
+     - Limiting path
+   * - E0
+     - Accept
+     - Request handshake, request into the lane's input register
+     - Lane, at its pins
+     - 500 ps external delay into a flop
+   * - E1
+     - Lookup
+     - Cache compare on sequence and block, bank hash, word and entry
+     - Lane
+     - Compare over ``CACHE_ENTRIES`` entries
+   * - E2
+     - Dispatch
+     - Request registered on its way to the bank array
+     - Band south of the array
+     - Wire from the lane
+   * - E3
+     - Arbitrate
+     - Bank arbiter, grant back to the lane, address mux, macro samples the
+       address
+     - Bank channel
+     - Dispatch register to grant and to macro address setup
+   * - E4
+     - Read
+     - Macro read, 4:1 entry select, bank output register
+     - Bank channel
+     - Macro clock-to-data, 218 ps typical and 240 ps derated
+   * - E5
+     - Return
+     - Wire back to the lane, 16:1 return mux, merge with a cache hit, cache
+       fill, response FIFO write and FIFO head register
+     - Lane, at its pins
+     - Return mux, merge and fill
+   * - E6
+     - Respond
+     - Response handshake
+     - Port
+     - Flop to 550 ps external delay
+
+At the ports, the 500 ps input budget leaves 710 ps after the 40 ps
+uncertainty for the wire into the input register, and the 550 ps output
+budget leaves 660 ps for the clock-to-output of the FIFO head register and its
+wire. The latency is 6 cycles without a bank conflict, one below the limit of
+7.
+The spare cycle allows one wire stage to be added between the lanes and the
+bank array if placement needs it. A cache hit uses no bank (its dispatch is
+not valid) but travels the same stages, so latency and order do not depend on
+hits.
+
+A lane that loses arbitration at E3 keeps its request in the dispatch register
+and tries again in the next cycle, and stages E0 to E2 hold behind it. The
+grant arrives late in the cycle, so a request taken at the port in that cycle
+goes into a skid register, and ``gather_req_ready`` falls until the skid
+register is empty. Each lost round adds one cycle to that request and to
+every later request of the lane.
+
+Response FIFO and cache
+-----------------------
+
+The response FIFO has eight entries. A lane accepts a request only while a
+FIFO slot can be reserved for it, and a slot is held from the request
+handshake until one cycle after the response handshake. With one request per
+cycle, a latency of 6 holds 7 slots and a latency of 7 holds 8, so the lane
+sustains one request per cycle in both cases, and a stalled response port
+never stops a bank.
+
+The cache is fully associative with ``CACHE_ENTRIES`` entries of sequence,
+block and page. It is filled at E5 from valid table entries only, since a
+fault is never cached. A fill overwrites an entry that already holds its key,
+else the round-robin victim, so two misses of one block can never leave two
+entries with different pages behind a copy-on-write. An invalidate drops
+every entry of its sequence and marks that sequence's misses in E1 to E5 as
+not fillable. When an invalidate and a fill of the same sequence fall in one
+cycle, the invalidate wins.
+
+Bank arbitration
+----------------
+
+Each bank serves one access per cycle. The lanes have priority over the
+command unit and are served round robin among themselves. The command unit
+reaches every bank over two channels, grow and release, each with a one-entry
+holding register in the bank. A command access takes a cycle that no lane
+uses. After it has waited 16 cycles it wins one cycle over the lanes. A bank
+runs one command operation at a time and alternates between the channels.
+
+The command operations are given in the following table. An operation's done
+pulse marks the cycle in which its last access has been performed in the
+macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Operation
+     - Slots
+     - Effect
+   * - ``BANK_READ``
+     - 1
+     - Reads a word into the bank's return register
+   * - ``BANK_READ_CLEAR``
+     - 2
+     - Reads a word into the return register, then writes zeros to it
+   * - ``BANK_ENTRY_WRITE``
+     - 2
+     - Reads a word, replaces one entry and writes the word back
+
+A returned word stays in the return register until the command unit takes it,
+and the bank starts no other returning operation while the register is full.
+A lane read that falls between the read and the write of a command operation
+sees the old word, which the interface allows for a gather during a command.
+
+Block table
+===========
+
+The table holds one 16-bit entry for every block of every sequence, 16,384
+entries in 16 banks of 256 words with four entries per word. The place of an
+entry is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 55
+
+   * - Field
+     - Value
+     - Note
+   * - Bank
+     - ``block[3:0] xor sequence[3:0]``
+     - Consecutive blocks of one sequence and equal blocks of consecutive
+       sequences spread over all banks
+   * - Word
+     - ``{sequence, block[6]}``
+     - 8 bits, 256 words per bank
+   * - Entry
+     - ``block[5:4]``
+     - Entry e in word bits ``[16e+15:16e]``
+
+For example, block 127 of sequence 9 is in bank 6, word 19, entry 3. The entry
+format is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15
+     - valid
+     - The block has a page
+   * - 14:11
+     - unused
+     - Written 0
+   * - 10:0
+     - page
+     - Physical page
+
+A gather of a block whose entry is not valid returns fault. After reset every
+bank writes zeros to its 256 words.
+
+Allocator memories
+==================
+
+Free list
+---------
+
+The free list is a circular buffer of 11-bit page numbers, five per 64-bit
+word, over 512 words in four ``fakeregfile_128x64`` macros. Its layout is
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Place
+   * - Word w, 0 to 511
+     - Macro ``w mod 4``, address ``w div 4``
+   * - Slot k, 0 to 4
+     - Word bits ``[11k+10:11k]``
+   * - Bits 63:55
+     - Unused, written 0 at initialization
+   * - Head and tail
+     - Word and slot pairs, the head at the next page to pop and the tail at
+       the next slot to fill
+
+The buffer has 2,560 slots for 2,048 pages, so the tail never reaches the
+head. Each push writes its own slot through the macro's bit mask, so no
+partial word is held in registers. After initialization pages 0 to 2,047
+stand in order from word 0 slot 0, and the tail is at word 409 slot 3.
+
+Reference counts
+----------------
+
+A reference count is 8 bits, eight to a word, over 256 words in two
+``fakeregfile_128x64`` macros written through the bit mask. Its place is given
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Place
+   * - Macro
+     - ``page[3]``
+   * - Address
+     - ``page[10:4]``
+   * - Byte
+     - ``page[2:0]``, count in word bits ``[8b+7:8b]``
+
+A count is stored as references minus one, and a free page's count is 0. An
+allocation therefore writes no count, and a release that frees its page writes
+none either. In A0 a count wraps from 255 to 0, so a page must not be given
+more than 256 references. Revision A1 saturates it instead.
+
+Descriptors
+-----------
+
+Each sequence has one 64-bit descriptor word, at the sequence's address in one
+``fakeregfile_128x64``. Its layout is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 13:0
+     - length
+     - Tokens, 0 to 8,192
+   * - 24:14
+     - last page
+     - Page of the last block, valid when length is not 0
+   * - 38:25
+     - remaining
+     - Tokens that a parked append has still to add
+   * - 46:39
+     - tag
+     - Tag of the parked command
+   * - 47
+     - fence
+     - Fence bit of the parked command
+   * - 63:48
+     - unused
+     - Written 0
+
+Bits 47:25 are meaningful only while the sequence's bit is set in the parked
+vector, a 128-bit register in flops. A parked command is always an append,
+since fork and release take no page. The descriptor is written whole, and a
+release clears it at the start of its walk.
+
+Sequence commands
+=================
+
+Command pipeline
+----------------
+
+A command passes the stages in the following table. A command stays in the
+queue until it leaves the lookup stage, and the pick is made afresh in every
+cycle, so a command that waits for its engine does not hold back commands for
+the other engine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Stage
+     - Work
+   * - Queue
+     - Four entries. ``seq_cmd_ready`` is high while an entry is free and the
+       ports are open. The oldest command that may go is picked.
+   * - Lookup
+     - The descriptor of the command's sequence is read.
+   * - Check
+     - A fork also reads the parent's descriptor. The outcome is decided from
+       the descriptors and the parked vector, and the command is routed to an
+       engine or to the completion queue.
+   * - Engine
+     - The grow or the release engine, each with a next-command register, a
+       running command and a drain slot that waits for the command's table
+       writes before it completes or parks.
+   * - Completion
+     - Four entries, taken in turn from the check stage and the two engines,
+       leaving in the order in which they were queued.
+
+Dispatch
+--------
+
+The queue picks the oldest command for which all of the following hold:
+
+* None of its sequences (sequence, and the parent of a fork) is held by a
+  command past the queue.
+* No older waiting command names any of them. For this rule a fork names its
+  parent and its child, so two forks of one parent also keep their order.
+* Its engine has room for it.
+* No fence is active or waiting in front of it.
+
+A command stays in the queue while it is in the lookup stage, so the second
+rule covers it there. From the check stage on, its sequences are held until
+its completion is queued or it parks. The held set is a list of twelve names
+(a retry in the lookup stage, the check stage, and the next, running and
+drain registers of both engines, with the parent of a fork), compared with
+every queue entry in each cycle. The second
+rule keeps a fork from P to C ahead of a later append to C while P is held.
+
+A fenced command is picked only when no older command waits and nothing is in
+flight past the queue. It then raises the fence, which stops every other pick
+until the command completes or parks. A retried fenced command raises the
+fence again.
+
+Commands with an unknown opcode, tokens out of range or sequences in the
+wrong state complete in the check stage with OPCODE, RANGE or STATE and are
+not run. Two engines run side by side, so that one allocation and one release
+can happen in every cycle. The grow engine runs append, fork and
+copy-on-write, one block per cycle, and the release engine frees one page per
+cycle.
+
+The engines share three resources. The count port takes the two engines in
+turn when both ask, and the invalidate broadcast and the bank return mux serve
+the release engine first.
+
+Append
+------
+
+An append first fills the partial last block of the sequence (when its length
+is not a multiple of 64) and then takes one page for each further block. While
+an append waits in the next-command register, the count of its partial last
+block's page is queried, so that the copy-on-write decision is ready when it
+starts. For each new block the grow engine requests a page, and a granted page
+is written as the entry ``{valid, page}`` with ``BANK_ENTRY_WRITE`` on the
+grow channel, one block per cycle. A request is a new-sequence allocation when
+the sequence had length 0 when the command entered the engine.
+
+When the last page has been granted, the command moves to the drain slot,
+which writes the descriptor (new length and last page) and waits until every
+table write of the command has been performed. A counter per bank tracks the
+writes in flight, so the next command issues while the last one drains. The
+completion is queued when both are done. An append that
+only fills invalid entries does not invalidate, because no lane can hold an
+entry of those blocks.
+
+Copy-on-write
+-------------
+
+When the partial last block's page P is shared (its stored count is above 0),
+the append copies it before adding tokens. The steps run in the following
+order:
+
+#. A free page Q is taken.
+#. The copy command is offered (source P, destination Q, quarters
+   ``ceil((L mod 64)/16) - 1`` for length L before the append), and the
+   engine waits for its handshake.
+#. Q is written into the block's entry, and the engine waits for the done
+   pulse.
+#. The invalidate for the sequence is broadcast.
+#. P's count is decremented.
+#. The append goes on, and its completion is queued after its last table
+   write.
+
+The new page is never in the table before the copy handshake, and the source
+keeps its reference until that handshake. The source's count is read when the
+append starts. If the other sharer releases its reference during the copy
+wait, the append's own decrement frees the source. A low ``copy_ready``
+stalls the grow engine only, so releases go on.
+
+Fork
+----
+
+A fork gives the child the parent's pages of blocks 0 to
+``ceil(tokens/64) - 1``. A table word holds blocks b, b+16, b+32 and b+48, so
+the grow engine reads each needed word of the parent once (``BANK_READ``) and
+then, one block per cycle, writes the entry into the child's table
+(``BANK_ENTRY_WRITE``) and increments the page's count. The child's descriptor
+takes length ``tokens`` and the parent's page of its last block. A shared
+partial last block is copied on the first append to it by either sequence. No
+invalidate is needed, because the child has no valid entries before the fork
+and a fault is never cached.
+
+Release
+-------
+
+A release clears the sequence's descriptor when it starts. It then walks the
+table words that hold blocks below ``ceil(L/64)`` with ``BANK_READ_CLEAR`` on
+the release channel, with up to four reads outstanding, and takes the returned
+words in issue order. Each valid entry's page is decremented, one page per
+cycle, and a page whose stored count is 0 returns to the free list. After the
+done pulse of the last clear the invalidate is broadcast, and the completion
+is queued one cycle later, when every lane has applied it. A release of a
+sequence of length 0 walks no word.
+
+A word's pages must be freed only after its zero write has been performed,
+since otherwise a page is free while the table still maps it (counterexample
+C1 of the Hongze-KVA Protocol Models). The release engine of this revision
+decrements a word's pages as soon as it takes the returned word, while the
+bank may still hold the zero write behind lane reads for up to 16 cycles.
+This is an open point of the RTL. The last decrements of a release can
+still be in the count pipeline when its completion is queued, so its free
+level may not yet include them.
+
+Parking
+-------
+
+A grow command that requests a page and is refused stops where it is. The
+blocks it has added stay in the table, and the drain slot writes the new
+length and last page into the descriptor together with the remaining tokens,
+tag and fence. The sequence's bit is set in the parked vector, the sequence is
+no longer held, and the command has left the queue. Refused commands therefore
+never fill the queue, and a release can always enter and free pages. Each park
+pulses the refusal event, which sets ``STATUS.exhausted`` and counts in
+``REFUSALS``.
+
+While a sequence is parked, a later command that names it as sequence, parent
+or child completes in the check stage with BUSY. That completion leaves ahead
+of the parked command's, so completions of one sequence can leave out of
+acceptance order, and the tag identifies the command. A release of a parked
+sequence first queues the completion CANCELLED with the parked command's tag
+from the descriptor and then runs as usual, freeing the blocks the parked
+append had added.
+
+A parked command is retried from its descriptor when the queue has no command
+to pick, no fence is active or waiting, the lookup and check stages and the
+grow engine's next-command register are empty, and the allocator holds a
+page. A pointer steps through the 128 sequences one per cycle and stops at a
+parked one, so retries go round robin. A retried command that is refused again
+parks again and counts another refusal.
+
+Allocator
+=========
+
+Free-list loop
+--------------
+
+The free list serves one pop and one push in every cycle. A two-word
+read-ahead buffer at the head holds the next pages, ``pop_available`` shows
+that it holds at least one, and a pop is granted only for a page in the
+buffer, never on the free count alone. A push into a word already read ahead
+is forwarded into the buffer. In A0 the grant is ``pop_request and
+pop_available``, so a grant follows a request in the same cycle, and the
+page is taken at the next edge. ``pop_new_sequence`` comes from a register in
+the command unit and is not used by the A0 allocator, which leaves it ready
+for the A1 term.
+
+The update of head, tail, free count and low-free-pages flag is one cycle and
+merges one pop with one push. The push is decided by the zero test of a
+released page's count, which comes from the registered count after the bypass
+and arrives late in the cycle. The next state is therefore computed for both
+values of the zero test, and the test selects between them, which is the
+cofactoring of a function around a late-arriving input described in "ForTER:
+A Forward Error Correction Scheme for Timing Error Resilience", section 4.
+The grant term and ``low_free`` are registered early inputs of the loop, so
+the A1 edit stays off the late path. The loop must keep at least 100 ps of
+setup slack at the slow corner for the A1 detour.
+
+The loop cannot be pipelined, because a fork increment can race a release
+decrement of the same page through the count macro reads, and the push
+decision must see the merged result in the cycle it is made.
+
+Reference-count pipeline
+------------------------
+
+One count operation is accepted per cycle: increment (fork), decrement
+(release) or query (copy-on-write test). The stages of an operation accepted
+at edge A are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Work
+   * - A
+     - The count macro of the page is read, and operation and page are
+       registered.
+   * - A+1
+     - The count, taken from the macro or from the bypass, is registered.
+   * - A+2
+     - The modified count is written through the byte mask, or the page is
+       pushed, and the result is kept one more cycle for the bypass.
+
+The bypass takes the count from the operation one stage ahead when it names
+the same page, else from the operation that wrote at the previous edge, since
+a macro read in the cycle of a write to the same address returns the old
+data. A decrement of a stored 0 pushes the page and writes nothing, and an
+increment writes the stored count plus one. A query answers with the
+registered count in the cycle after A+1, and a count above 0 means that the
+page is shared.
+
+Initialization
+--------------
+
+After reset the allocator writes pages 0 to 2,047 into the free list, four
+macros in parallel, and clears every count, which takes about 130 cycles.
+The banks clear their tables in 256 cycles and the command unit clears the
+128 descriptors. The ports open when every unit is done, within 300 core_clk
+cycles of the reset's release.
+
+Coherence
+=========
+
+Lane caches are kept coherent with the table by invalidation. The rules are:
+
+* A command that changes or clears valid entries (copy-on-write, release)
+  broadcasts the invalidate for its sequence after its last table write has
+  been performed.
+* Its completion is queued after the invalidate has been applied in every
+  lane.
+* An invalidate beats a fill of the same sequence in the same cycle, and
+  marks the sequence's misses in flight as not fillable.
+* A copy-on-write append runs in the order copy handshake, table write,
+  invalidate, release of the source reference, completion.
+
+A gather accepted after a completion therefore sees the new table, and a
+gather in flight during a command returns the old or the new page. The old
+page of a gather that overlaps a release may already have been reused by
+another sequence, or be the destination of a copy not yet handed over, so the
+attention engine must not use such a response (counterexample C3 of the
+Hongze-KVA Protocol Models).
+
+Clocks and resets
+=================
+
+Clocks
+------
+
+The two clocks are given in the following table. Both enter on the north
+edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Clock
+     - Period
+     - Domain
+   * - core_clk
+     - 1.25 ns
+     - Lanes, banks, command unit, allocator, counters and core status
+   * - cfg_clk
+     - 2.5 ns
+     - AXI4-Lite slave and configuration registers
+
+cfg_clk is synchronous to core_clk and edge-aligned with it, so every path
+between the domains is an ordinary synchronous path of one core_clk period,
+and the two trees are balanced to each other at the crossing registers. The
+crossings follow two rules:
+
+* Counters, free count and status flags are counted in core_clk flops and
+  read by the cfg_clk read mux, so no core event is lost, however close
+  events follow each other.
+* A register write that acts in the core domain (``COUNTER_CLEAR``, the W1C of
+  ``STATUS``, ``LOW_THRESHOLD``) leaves a cfg_clk flop and is seen at two
+  core_clk edges. Its core action gives the same result when applied once or
+  twice.
+
+The counter clear and the W1C of ``STATUS.exhausted`` act at the first of the
+two core_clk edges only. A core_clk flop holds the strobe's value of the
+previous edge, and the action is taken where the strobe is high and that flop
+is low, so an event at the second edge is counted. If a core reset clears that
+flop between the two edges, the action is taken again, which gives the same
+result. A refusal at the clearing edge wins, so ``STATUS.exhausted`` stays
+set. ``LOW_THRESHOLD`` is read by the allocator's compare directly, so the low
+flag follows a write at the next core_clk edge. Events reach the counters
+two or three core_clk cycles after they happen (one register in the unit, one
+in ``kva_cfg``, and one more for the sum of the eight lane events), so a read
+leaves out the events of the last two or three cycles before the edge at
+which the counter is sampled.
+
+Resets
+------
+
+Each domain has an active-low reset pin and a synchronizer (``kva_sync``, two
+``DFFASRHQNx1``) that asserts at once and releases on the second edge of its
+domain's clock. The flops that drive handshake outputs are cleared
+asynchronously by it, and every other flop takes it as a synchronous reset.
+The port view is given in the Hongze-KVA Interface Specification, section
+"Resets and initialization". The internal effect is given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Effect inside the block
+   * - ``core_rst_n`` alone
+     - Core handshake outputs drop at once. At the next core_clk edge every
+       control flop of the lanes, banks, command unit and allocator and every
+       counter and core status flop is cleared. Data registers have no reset
+       and are written before they are used. After release the table, free
+       list, counts and descriptors are initialized and the core ports
+       open. The cfg_clk
+       registers and the AXI4-Lite port run on, and reads of core values
+       return their reset values.
+   * - ``cfg_rst_n`` alone
+     - AXI4-Lite handshake outputs drop at once, and a transfer in progress is
+       dropped. ``LOW_THRESHOLD`` returns to 64, and the low flag follows at
+       the next core_clk edge. ``LOW_THRESHOLD`` is loaded through its
+       clock gate, which is enabled during reset, so the reset needs a
+       cfg_clk edge. A write whose strobe into the core domain has been issued
+       still acts, because the strobe register is cleared only at a cfg_clk
+       edge, after the core has seen it. Core traffic goes on.
+   * - Both
+     - Both effects. Each domain releases on its own clock, and the core
+       ports open after initialization.
+
+The minimum length of ``core_rst_n`` is 2 core_clk cycles and of
+``cfg_rst_n`` 2 cfg_clk cycles. Since the synchronizer asserts with the pin
+and releases on the second edge after it, a pulse of that length holds the
+synchronized reset over at least three edges of its own clock. That is more
+than the one edge that every synchronous flop needs, and for cfg_clk it
+includes the edge at which the ``LOW_THRESHOLD`` reset value is loaded. A
+core reset clears only core_clk flops, including the counters and status
+flops in ``kva_cfg``. No pipeline or handshake needs a flush, because every
+control flop is cleared directly.
+
+Test and clock gating
+=====================
+
+The modes are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Mode
+     - Settings
+     - Timing
+   * - func
+     - ``scan_en`` 0, ``test_mode`` 0
+     - core_clk 1.25 ns, cfg_clk 2.5 ns, port budgets of the interface
+   * - shift
+     - ``scan_en`` 1, ``test_mode`` 1
+     - Both clocks 10 ns, scan ports 4.0 ns external delay
+
+Full scan uses ``SDFHx1``, swapped in after synthesis. There are nine chains,
+eight on core_clk and one on cfg_clk, balanced in length within each domain
+and stitched after global placement. A domain is cut into vertical stripes of
+equal flop count, one for each chain, and a chain runs down the west half of
+its stripe and back up the east half, so that it starts and ends near the
+scan ports on the north edge. ``SDFHx1`` has only a QN output, so every
+scan flop inverts, and a value leaves a chain inverted once for each flop it
+has passed. No chain ends on a synchronizer. ``test_mode`` holds both
+synchronized resets released.
+
+The four synchronizer flops and the 24 flops that drive handshake outputs are
+``DFFASRHQNx1`` and stay out of the chains. These are ``gather_req_ready``
+and ``gather_rsp_valid`` of the eight lanes, ``seq_cmd_ready``,
+``seq_cpl_valid``, ``copy_valid``, ``axi_awready``, ``axi_wready``,
+``axi_bvalid``, ``axi_arready`` and ``axi_rvalid``. They must clear
+asynchronously so that a port is closed from the first edge
+after its reset pin falls, and no ASAP7 scan flop has an asynchronous clear.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``kva_clock_gate``, with the
+test enable on ``scan_en`` so that every gated flop shifts. They gate the lane
+caches, the response FIFO storage, the bank word registers (merged write data
+and returned word), the two allocator read-ahead entries, the command queue
+entries, the grow engine's next-command register, and the AXI4-Lite write
+data, read data and ``LOW_THRESHOLD`` registers.
+
+Memories
+========
+
+All 23 macros are kit macros, given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 8 16 28
+
+   * - Use
+     - Kit cell
+     - Count
+     - Size (um)
+     - Ports
+   * - Block table, 256 x 64 per bank
+     - ``fakeram_256x64``
+     - 16
+     - 16.72 x 42.0
+     - 1RW, pins on the west edge on M4
+   * - Descriptors
+     - ``fakeregfile_128x64``
+     - 1
+     - 8.36 x 33.6
+     - 1R1W, bit mask
+   * - Free list
+     - ``fakeregfile_128x64``
+     - 4
+     - 8.36 x 33.6
+     - 1R1W, bit mask
+   * - Reference counts
+     - ``fakeregfile_128x64``
+     - 2
+     - 8.36 x 33.6
+     - 1R1W, bit mask
+
+The macros take 13,202 um2 (11,236 for the banks and 1,966 for the register
+files). Their Liberty is characterized at the typical corner only, so every
+timing and power figure through a macro is an estimate, and macro arcs carry a
+10% derate. A register-file read returns data in the cycle after the read, and
+a read and write of one address in one cycle return the old data. Each macro
+input needs about 50 ps of hold at every corner.
+
+Floorplan and clocking
+======================
+
+Outline
+-------
+
+The core area is the synthesized standard-cell area with scan plus the macro
+area, divided by the starting utilization of 47%. The outline is a rectangle
+of 1.3:1 with the long edge south. The planned figures are given in the
+following table. They are recomputed from the first synthesis and frozen with
+the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Planned
+     - Derivation
+   * - Standard cells with scan
+     - 8,000 um2
+     - Estimate before synthesis
+   * - Macros
+     - 13,202 um2
+     - `Memories`_
+   * - Core area
+     - 45,100 um2
+     - (8,000 + 13,202) / 0.47
+   * - Core width x height
+     - 242 x 186 um
+     - Aspect 1.3:1
+
+Regions
+-------
+
+The regions follow the data flow. The eight lanes fill the south band, each in
+a slice about 24 um wide under its own pins. The bank array stands north of
+them in two abutted rows of eight macros (banks 0 to 7 in the south row, 8 to
+15 in the north row), below a strip of 12 um along the north edge. The macros
+are placed as back-to-back pairs, the west one R0 with its pins west and the
+east one MY with its pins east, so that every pin edge faces a vertical
+channel. A channel holds its banks' arbiters, address and output registers
+and the macros' hold buffers. The array's width is derived in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Item
+     - Count
+     - Width (um)
+     - Total (um)
+   * - Bank macros in a row
+     - 8
+     - 16.72
+     - 133.8
+   * - Inner channels, four banks each
+     - 3
+     - 18
+     - 54.0
+   * - Outer channels, two banks each
+     - 2
+     - 12
+     - 24.0
+   * - Bank array
+     -
+     -
+     - 211.8
+   * - Register-file columns with their channel
+     - 2
+     -
+     - 29.0
+   * - Macros and channels across the core
+     -
+     -
+     - 240.8
+
+The rows of an inner channel are planned at about 44% full before repair. The
+seven ``fakeregfile_128x64`` stand in two columns east of the array, 12 um
+from it and top-aligned with it. The west column is MY with four macros, the
+east column is R0 with three, and the 12 um channel between them faces both
+pin edges. The command and allocator logic sits below them in the south-east
+corner beside its pins. Every macro has a halo of 2 um in which
+rows are cut.
+
+In height, the two bank rows take 84 um below the north strip of 12 um, which
+leaves about 90 um of the planned 186 um for the lane band. A register-file
+column of four macros takes 134.4 um, which leaves about 40 um below it for
+the command and allocator logic. The configuration unit sits in a strip
+along the north edge beside the AXI4-Lite pins. Crossbar wires run north and
+south over the bank rows on M5 to M7, since the macros block M1 to M4. Soft
+blockages keep the placer out of the channel mouths where congestion shows.
+
+Pins
+----
+
+The south edge carries every wide port in the attention tile's order, west to
+east: lanes 0 to 7, each with its request and response pins interleaved, then
+``seq_cmd_*``, ``seq_cpl_*`` and ``copy_*``. The south edge holds 454 pins,
+about one every 0.53 um. The north edge carries the AXI4-Lite port over its
+west half, the clocks and resets at its middle so that both trees start
+central, and the scan ports over its east half. Pins are on M5.
+
+Clock trees
+-----------
+
+The core_clk tree is rooted at its north pin and routed on M5, and the macro
+clock pins are hung on the register tree after it is built. The skew at
+registers on port paths is at most 30 ps. The cfg_clk tree is delayed at its
+root to match the insertion delay of core_clk.
+
+Power grid
+==========
+
+The grid has M1 and M2 rails, M5 and M6 straps, and a mesh on M8 and M9, with
+the widths and pitches in the following table. The M5 pitch puts at least two
+strap pairs in every macro channel (12 um or wider), and a second set of M5
+straps runs over each macro column to its M4 supply pins. Signals are routed
+on M2 to M7, and M8 and M9 carry power only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - Row
+     - Rails on the cell rows
+   * - M5
+     - 0.120
+     - 5.4
+     - Straps over the core and over each macro
+   * - M6
+     - 0.288
+     - 5.4
+     - Straps
+   * - M8
+     - 1.6
+     - 20
+     - Mesh
+   * - M9
+     - 1.6
+     - 40
+     - Mesh and feed, one rail's straps 40 um apart
+
+The via arrays from M6 to M8 and from M8 to M9 use a widened cut pitch
+(0.078 um and 0.114 um), because the default arrays break the cut spacing of
+V6 and V8.
+
+The bank array draws about 2 W/mm2 (32 mW over about 0.016 mm2 with its
+channels), well above the block's average, so the grid is sized for the array.
+The macro power for the drop analysis is 2.0 mW per ``fakeram_256x64`` and
+1.2 mW per ``fakeregfile_128x64``.
+
+The static drop is at most 3% of the supply on each rail, measured from the
+feed points to every cell and macro pin. The whole budget belongs to this
+level, because the block is flat. The feed model is an assumption for chip
+integration. The block is fed from the chip's power bumps over it, modeled as
+pads of about 16 um on the M9 straps at a pitch of 40 um along each rail. If
+the drop over the array exceeds the limit, the grid over the array is
+strengthened and the feed model stays.
+
+Cell use
+========
+
+Threshold voltages
+------------------
+
+SLVT cells are at most 35% of the cell count, and LVT is unrestricted. Flops
+and clock buffers are RVT or LVT first.
+
+Spare cells
+-----------
+
+Spare clusters take 2 to 3% of the standard-cell area. They are placed after
+global placement, one column in every macro channel with clusters at most
+32 um apart, and a grid of 24 um over the rest of the row area. Every row
+point is then within 25 um of a cluster, measured Manhattan. In a channel the
+worst point is 16 um along the column and 9 um across an inner channel, and
+in the grid it is 12 um in each direction.
+
+A cluster holds scan flops and a mix of two-input gates, inverters, AOI and
+OAI cells, with inputs tied through tie cells on M2 and above. Its flops are
+connected to the nearest core_clk leaf (cfg_clk near the configuration unit)
+and stitched into the chains. A spare flop is connected only to a leaf with no
+clock gate between it and the clock pin, so that the respin can use it as
+ungated state such as the A1 sticky bit. Clusters are placed more densely
+around the allocator and the configuration read path. A script checks the
+coverage and the clock rule on the routed A0 database, and the spare-cell map
+is a hand-off view.
+
+Revision A1
+===========
+
+Revision A1 carries two changes of at most 30 gates each, made from A0's
+spares on V1 and above:
+
+* While the low-free-pages flag is set, allocations for new sequences are
+  refused, and appends and copy-on-write of running sequences go on. The
+  grant becomes ``pop_request and pop_available and not (pop_new_sequence and
+  low_free)``.
+* A fork increment that would overflow a count saturates it and sets
+  ``STATUS`` bit 3, which is sticky and cleared by writing 1.
+
+A0 is prepared for both. ``pop_new_sequence`` is a register in the command
+unit that drives the ``NEW_SEQUENCES`` event, and it already reaches the
+allocator's port. ``low_free`` is a register of the allocator. Both are early
+signals, so the A1 term joins the grant away from the late zero test. The
+status register's write strobe is the named net ``status_write``, and
+``STATUS`` bit 3 is reserved and reads 0. The loop keeps 100 ps of setup
+slack for the detour, and spare clusters are dense where the edits land.
+
+A new-sequence append refused in A1 parks like any refused append, so it
+holds no queue entry, and running sequences go on without a limit from the
+queue depth. While it stays parked, its sequence answers BUSY, except to a
+release. It is retried whenever the grow engine is idle and a page is
+available, and while the low flag stays set each retry parks it again and
+counts another refusal in ``REFUSALS``.
+
+The edit is a scripted ECO on A0's routed database. The RTL change is a patch
+that the build applies to a copy, the result is proved equivalent to the
+patched RTL and signed off with the same limits, and a layout XOR of every
+layer below V1 against A0's GDS must show no difference.
+
+Verification
+============
+
+Testbench
+---------
+
+The self-checking testbench is written from the interface specification and
+checks every response and completion against a reference model of the ports.
+Its twelve runs are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - Coverage
+   * - ``+test=workload``
+     - Conflict-free gathers on all lanes while appends and releases stream,
+       throughput and latency figures
+   * - ``+test=random``
+     - Random gathers, commands and back-pressure against the reference model
+   * - ``+test=conflicts``
+     - All lanes and pairs of lanes on one bank, order and completeness per
+       lane
+   * - ``+test=coherence``
+     - Gathers in flight across a release and a copy-on-write append, gathers
+       after the completion, an invalidate meeting a fill
+   * - ``+test=cow``
+     - Copy-on-write with ``copy_ready`` held low while the parent is
+       released, copy fields
+   * - ``+test=exhaust``
+     - Pool exhaustion, parking, BUSY and CANCELLED, four refused appends with
+       a release still accepted, refill and retry
+   * - ``+test=counts``
+     - A page at 256 references, release orders, return to the pool on the
+       last reference
+   * - ``+test=order``
+     - Fork followed by an append to the child, fences, RANGE, STATE and
+       OPCODE, free level of the first completion after reset
+   * - ``+test=axi``
+     - Every register, strobes, SLVERR, exact counters under back-to-back
+       events, write channel orders
+   * - ``+test=reset_core``
+     - ``core_rst_n`` alone in mid-traffic, closed ports, initialization,
+       access in the first open cycle
+   * - ``+test=reset_cfg``
+     - ``cfg_rst_n`` alone in mid-transfer, core traffic undisturbed, access
+       in the first cycle after release
+   * - ``+test=reset_both``
+     - Both resets at minimum length, alone and together, from a random
+       state, in each core_clk phase of cfg_clk and during a crossing write
+
+The workload run measures the throughput and latency goals in steady state
+and prints the lines in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Line
+     - Goal
+   * - ``FIGURE translations_per_cycle``
+     - At least 8
+   * - ``FIGURE allocations_per_cycle``
+     - At least 1
+   * - ``FIGURE releases_per_cycle``
+     - At least 1
+   * - ``FIGURE translation_latency_cycles``
+     - At most 7, worst request without a bank conflict
+
+Protocol models
+---------------
+
+Two Murphi models are checked with rumur by ``make -C model model``, outside
+CI. They are given in the following table, and their contents, omissions,
+results and counterexamples, with a directed test for each, are recorded in
+the Hongze-KVA Protocol Models document. Both ran without error (3,794,435
+and 1,736,436 states, 95 s and 167 s on four threads).
+
+Two rules of the allocator model differ from the RTL. The model gives the
+release engine priority at the count port and retries a parked command ahead
+of queue dispatch, lowest sequence first. The RTL takes the engines in turn
+at the count port and retries only when no queued command can go, round
+robin. These two rules of the RTL are therefore not covered by the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 45
+
+   * - Model
+     - Size
+     - Properties
+   * - ``kva_coherence``
+     - Two lanes, one bank, one sequence of two blocks, three pages
+     - No old page after a completion, invalidate beats fill, no cached
+       fault, copy-on-write order, no unexpected message, no deadlock
+   * - ``kva_alloc``
+     - Four pages in three list words of two slots, three sequences of up to
+       two blocks, a two-entry command queue
+     - No page free and referenced, counts equal references, free count
+       equals listed pages, a refused command blocks no other, fork and
+       append order, no deadlock
+
+Own checks
+----------
+
+The project's own scripts cover what the sign-off command does not measure: a
+scan shift simulation through every chain, a four-state simulation in which
+no control output is unknown after reset, the floorplan check (utilization,
+aspect, keep-outs, pin sides and order, macro orientation, chains, routing
+layers), the SLVT share, spare area, coverage and clock rule, skew and
+insertion delay, and the A1 layout XOR. At this revision none of these
+scripts has been run, and the spare-cell script and the A1 XOR are not
+written yet.
+
+Sign-off
+========
+
+The levels are ``kva`` (A0) and ``kva_a1``, each with its own sign-off
+configuration. Both take the same locked limits: clocks, uncertainty, port
+budgets, cell count, IR drop, routing layers, macro power and the workload
+goals. The design is flat, so a flat timing run across a hierarchy has nothing
+to compare and is not made. Neither level has been through sign-off yet, and
+the RTL is not frozen, so the outline figures above remain planned.
+
+Instance count
+--------------
+
+The instance count is taken on the final netlist, standard cells without
+fill, tap and end-cap cells. Hold buffers on about 2,200 macro inputs, scan
+hold repair, the clock trees and repair add an estimated 30 to 40% after
+synthesis. The growth is measured at the first placement with repair, the
+final count is forecast from it, and ``CACHE_ENTRIES`` is set once to
+``8 + round((48,000 - forecast) / 480)``, kept within 4 to 16. One entry in
+every lane is about 480 instances, so the parameter moves the count by about
+-1,900 to +3,800. A gap that it cannot close is
+reported and not padded.
