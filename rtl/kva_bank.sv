@@ -308,10 +308,15 @@ module kva_bank
 
   assign capture = (phase == PHASE_CAPTURE);
 
+  // Entries are merged under constant selects. A part-select write at a
+  // variable offset is netlisted as a read from a negative offset, and the
+  // netlist simulation in Verilator returns zero for it.
   always_comb begin
     captured_word = macro_read_data;
-    if (active_cmd.op == BANK_ENTRY_WRITE) begin
-      captured_word[16*active_cmd.entry +: 16] = active_cmd.value;
+    for (int entry = 0; entry < 4; entry++) begin
+      if (active_cmd.op == BANK_ENTRY_WRITE && active_cmd.entry == 2'(entry)) begin
+        captured_word[16*entry +: 16] = active_cmd.value;
+      end
     end
   end
 
