@@ -104,6 +104,7 @@ module kva_bank
   logic       start;
   logic       start_channel;
   logic       cmd_pending;
+  logic       write_allowed;
   logic       cmd_slot;
   logic       cmd_win;
   logic [4:0] age;
@@ -111,7 +112,10 @@ module kva_bank
   assign active_cmd    = hold_cmd[active_channel];
   assign start         = (phase == PHASE_IDLE) & (|hold_valid) & !ret_valid;
   assign start_channel = (&hold_valid) ? !last_channel : hold_valid[1];
-  assign cmd_pending   = (phase == PHASE_READ) | (phase == PHASE_WRITE);
+  // A read-clear writes its zeros only after the word has been taken, so that
+  // its done pulse never reaches the command unit ahead of the word.
+  assign write_allowed = !((active_cmd.op == BANK_READ_CLEAR) & ret_valid);
+  assign cmd_pending   = (phase == PHASE_READ) | ((phase == PHASE_WRITE) & write_allowed);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -433,15 +433,14 @@ module kva_seq_cmd
   // ==========================================================================
   // Parked vector
   // ==========================================================================
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      parked <= '0;
-    end else begin
-      if (park_valid) begin
-        parked[park_sequence] <= 1'b1;
-      end
-      if (check_leaving && parked_clear) begin
-        parked[check_sequence] <= 1'b0;
+  for (genvar sequence_id = 0; sequence_id < SEQUENCES; sequence_id++) begin : g_parked
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        parked[sequence_id] <= 1'b0;
+      end else if (park_valid && park_sequence == sequence_id) begin
+        parked[sequence_id] <= 1'b1;
+      end else if (check_leaving && parked_clear && check_sequence == sequence_id) begin
+        parked[sequence_id] <= 1'b0;
       end
     end
   end
@@ -509,9 +508,7 @@ module kva_seq_cmd
   logic [BANK_W-1:0]       grow_return_bank;
   logic                    grow_return_ready;
   logic                    grow_return_take;
-  logic                    release_return_want;
   logic [BANK_W-1:0]       release_return_bank;
-  logic                    release_return_ready;
   logic                    release_return_take;
   logic [63:0]             return_word;
 
@@ -616,9 +613,9 @@ module kva_seq_cmd
     .bank_cmd                    (bank_cmd[CH_RELEASE]),
     .bank_cmd_ready              (bank_cmd_ready[CH_RELEASE]),
     .bank_done                   (bank_done[CH_RELEASE]),
-    .return_want                 (release_return_want),
+    .bank_ret_valid              (bank_ret_valid),
+    .bank_ret_channel            (bank_ret_channel),
     .return_bank                 (release_return_bank),
-    .return_ready                (release_return_ready),
     .return_word                 (return_word),
     .return_take                 (release_return_take),
     .invalidate_request          (release_invalidate_request),
@@ -667,19 +664,14 @@ module kva_seq_cmd
   // Bank returns
   // ==========================================================================
   // One return mux serves both engines, the release engine first.
-  logic              release_return_here;
   logic              grow_return_here;
   logic [BANK_W-1:0] return_select;
 
-  assign release_return_here = release_return_want && bank_ret_valid[release_return_bank]
-                            && bank_ret_channel[release_return_bank] == 1'(CH_RELEASE);
-  assign grow_return_here    = grow_return_want && bank_ret_valid[grow_return_bank]
-                            && bank_ret_channel[grow_return_bank] == 1'(CH_GROW);
-
-  assign return_select        = release_return_here ? release_return_bank : grow_return_bank;
-  assign return_word          = bank_ret_data[return_select];
-  assign release_return_ready = release_return_here;
-  assign grow_return_ready    = grow_return_here && !release_return_here;
+  assign grow_return_here  = grow_return_want && bank_ret_valid[grow_return_bank]
+                          && bank_ret_channel[grow_return_bank] == 1'(CH_GROW);
+  assign return_select     = release_return_take ? release_return_bank : grow_return_bank;
+  assign return_word       = bank_ret_data[return_select];
+  assign grow_return_ready = grow_return_here && !release_return_take;
 
   always_comb begin
     bank_ret_take = '0;

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// kva_seq_cmd_drain.sv  Per-bank tracking of table writes in flight
+// kva_seq_cmd_drain.sv  Per-bank count of table commands in flight
 // ----------------------------------------------------------------------------
 module kva_seq_cmd_drain
   import kva_pkg::*;
@@ -18,10 +18,10 @@ module kva_seq_cmd_drain
   output logic                idle
 );
 
-  // A bank performs one channel's writes in order, but banks finish in any
-  // order. A closed command is drained once each bank has performed as many
-  // writes as it had outstanding at the close, so the next command may issue
-  // meanwhile.
+  // A bank performs one channel's commands in order, but banks finish in any
+  // order. A closed command is drained once each bank has reported as many
+  // commands done as it had outstanding at the close, so the next command may
+  // issue meanwhile.
   logic [BANKS-1:0][COUNT_BITS-1:0] outstanding;
   logic [BANKS-1:0][COUNT_BITS-1:0] outstanding_next;
   logic [BANKS-1:0][COUNT_BITS-1:0] pending;

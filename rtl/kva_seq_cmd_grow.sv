@@ -153,71 +153,110 @@ module kva_seq_cmd_grow
   // ==========================================================================
   // Bank command buffer
   // ==========================================================================
-  // The output register and three entries behind it. Back-to-back writes to
-  // one bank wait there for the bank while pages keep coming.
-  localparam int WAIT_DEPTH = 3;
+  // Commands wait here and leave for any bank whose grow channel is free, the
+  // oldest first and in order within a bank, so a write held by a busy bank
+  // does not hold up the pages behind it. A bank's ready is registered, so a
+  // command is moved to the output register only when its bank is ready and
+  // not taking the command in the output register, and it is then taken in
+  // the next cycle.
+  localparam int PENDING   = 8;
+  localparam int PENDING_W = $clog2(PENDING + 1);
 
+  logic [PENDING-1:0]                 pending_valid;
+  logic [PENDING-1:0][BANK_W-1:0]     pending_bank;
+  bank_cmd_t [PENDING-1:0]            pending_cmd;
+  logic [PENDING-1:0][PENDING-1:0]    pending_older;
+  logic [PENDING-1:0]                 pending_write;
+  logic [PENDING-1:0]                 pending_eligible;
+  logic [PENDING-1:0]                 pending_pick;
+  logic [PENDING_W-1:0]               pending_count;
+  logic [PENDING_W-1:0]               pending_count_next;
   logic                               out_valid;
   logic [BANK_W-1:0]                  out_bank;
   bank_cmd_t                          out_cmd;
-  logic [WAIT_DEPTH-1:0][BANK_W-1:0]  wait_bank;
-  bank_cmd_t [WAIT_DEPTH-1:0]         wait_cmd;
-  logic [1:0]                         wait_read;
-  logic [1:0]                         wait_write;
-  logic [1:0]                         wait_count;
-  logic [1:0]                         wait_count_next;
-  logic                               transfer;
-  logic                               out_load;
-  logic                               from_wait;
-  logic                               wait_push;
   logic                               buffer_room;
   logic                               enqueue;
   logic [BANK_W-1:0]                  enqueue_bank;
   bank_cmd_t                          enqueue_cmd;
+  logic [BANK_W-1:0]                  pick_bank;
+  bank_cmd_t                          pick_cmd;
 
-  function automatic logic [1:0] wait_step(input logic [1:0] index);
-    return (index == 2'(WAIT_DEPTH - 1)) ? 2'd0 : index + 2'd1;
-  endfunction
+  // Lowest free entry
+  always_comb begin
+    pending_write = '0;
+    for (int e = PENDING - 1; e >= 0; e--) begin
+      if (!pending_valid[e]) begin
+        pending_write    = '0;
+        pending_write[e] = enqueue;
+      end
+    end
+  end
 
-  assign transfer        = out_valid && bank_cmd_ready[out_bank];
-  assign out_load        = !out_valid || transfer;
-  assign from_wait       = out_load && wait_count != '0;
-  assign wait_push       = enqueue && !(out_load && wait_count == '0);
-  assign buffer_room     = wait_count != 2'(WAIT_DEPTH) || transfer;
-  assign wait_count_next = wait_count + 2'(wait_push) - 2'(from_wait);
+  for (genvar e = 0; e < PENDING; e++) begin : g_pending
+    logic same_bank_older;
+
+    always_comb begin
+      same_bank_older = 1'b0;
+      for (int j = 0; j < PENDING; j++) begin
+        if (j != e && pending_valid[j] && pending_older[e][j] && pending_bank[j] == pending_bank[e]) begin
+          same_bank_older = 1'b1;
+        end
+      end
+    end
+
+    assign pending_eligible[e] = pending_valid[e] && !same_bank_older && bank_cmd_ready[pending_bank[e]]
+                              && !(out_valid && out_bank == pending_bank[e]);
+    assign pending_pick[e]     = pending_eligible[e] && (pending_eligible & pending_older[e]) == '0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pending_valid[e] <= 1'b0;
+        pending_older[e] <= '0;
+      end else begin
+        pending_valid[e] <= (pending_valid[e] && !pending_pick[e]) || pending_write[e];
+        if (pending_write[e]) begin
+          pending_older[e] <= pending_valid & ~pending_pick;
+        end else begin
+          pending_older[e] <= pending_older[e] & ~pending_write;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (pending_write[e]) begin
+        pending_bank[e] <= enqueue_bank;
+        pending_cmd[e]  <= enqueue_cmd;
+      end
+    end
+  end
+
+  always_comb begin
+    pick_bank = '0;
+    pick_cmd  = '0;
+    for (int e = 0; e < PENDING; e++) begin
+      if (pending_pick[e]) begin
+        pick_bank = pending_bank[e];
+        pick_cmd  = pending_cmd[e];
+      end
+    end
+  end
+
+  assign buffer_room        = pending_count != PENDING_W'(PENDING);
+  assign pending_count_next = pending_count + PENDING_W'(enqueue) - PENDING_W'(pending_pick != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid  <= 1'b0;
-      wait_read  <= '0;
-      wait_write <= '0;
-      wait_count <= '0;
+      out_valid     <= 1'b0;
+      pending_count <= '0;
     end else begin
-      if (out_load) begin
-        out_valid <= wait_count != '0 || enqueue;
-      end
-      if (from_wait) begin
-        wait_read <= wait_step(wait_read);
-      end
-      if (wait_push) begin
-        wait_write <= wait_step(wait_write);
-      end
-      wait_count <= wait_count_next;
+      out_valid     <= pending_pick != '0;
+      pending_count <= pending_count_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (from_wait) begin
-      out_bank <= wait_bank[wait_read];
-      out_cmd  <= wait_cmd[wait_read];
-    end else if (out_load) begin
-      out_bank <= enqueue_bank;
-      out_cmd  <= enqueue_cmd;
-    end
-    if (wait_push) begin
-      wait_bank[wait_write] <= enqueue_bank;
-      wait_cmd[wait_write]  <= enqueue_cmd;
-    end
+    out_bank <= pick_bank;
+    out_cmd  <= pick_cmd;
   end
 
   assign bank_cmd_valid = out_valid;
@@ -227,12 +266,16 @@ module kva_seq_cmd_grow
   no_enqueue_without_room: assert property (@(posedge clk) disable iff (!rst_n)
     !(enqueue && !buffer_room));
 
-  no_wait_without_output: assert property (@(posedge clk) disable iff (!rst_n)
-    !(!out_valid && wait_count != '0));
+  output_always_taken: assert property (@(posedge clk) disable iff (!rst_n)
+    !(out_valid && !bank_cmd_ready[out_bank]));
+
+  one_pick: assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0(pending_pick));
 
   // ==========================================================================
-  // Write drain
+  // Drain
   // ==========================================================================
+  // A bank reports reads as done as well as writes, so every command counts.
   logic finish;
   logic drained;
   logic channel_idle;
@@ -590,13 +633,13 @@ module kva_seq_cmd_grow
       if (load_state == RUN_COW_POP) begin
         pop_request_next = 1'b1;
       end else if (load_state == RUN_ALLOCATE) begin
-        pop_request_next = wait_count_next != 2'(WAIT_DEPTH);
+        pop_request_next = pending_count_next != PENDING_W'(PENDING);
       end
     end else if (!finish && !issue_done) begin
       if (state_next == RUN_COW_POP) begin
         pop_request_next = 1'b1;
       end else if (state_next == RUN_ALLOCATE) begin
-        pop_request_next = block_next < run_end_block && wait_count_next != 2'(WAIT_DEPTH);
+        pop_request_next = block_next < run_end_block && pending_count_next != PENDING_W'(PENDING);
       end
     end
   end

@@ -36,9 +36,9 @@ module kva_seq_cmd_release
   output bank_cmd_t                   bank_cmd,
   input  logic [BANKS-1:0]            bank_cmd_ready,
   input  logic [BANKS-1:0]            bank_done,
-  output logic                        return_want,
+  input  logic [BANKS-1:0]            bank_ret_valid,
+  input  logic [BANKS-1:0]            bank_ret_channel,
   output logic [BANK_W-1:0]           return_bank,
-  input  logic                        return_ready,
   // Only the valid bit and page of each entry are used
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]                 return_word,
@@ -55,7 +55,8 @@ module kva_seq_cmd_release
   output logic                        fence_done
 );
 
-  localparam int OUTSTANDING = 4;
+  localparam int SLOTS  = 8;
+  localparam int SLOT_W = $clog2(SLOTS);
 
   // ==========================================================================
   // Next command
@@ -89,13 +90,18 @@ module kva_seq_cmd_release
   // Walk
   // ==========================================================================
   // Word {hi, lo} of the sequence holds blocks hi*64 + e*16 + lo. The words
-  // that hold blocks below the length are read and cleared in turn, with up
-  // to four returns outstanding, taken back in issue order.
+  // that hold blocks below the length are read and cleared in turn. Each read
+  // owns a slot from its issue, so its return is taken from the bank as soon
+  // as it arrives and the bank is free for the grow channel again. Slots are
+  // walked in issue order, one page per cycle, across command boundaries.
+  // A slot's pages are released only after the bank has performed its zero
+  // write, since a freed page must not stay mapped in the table.
   logic                         run_valid;
   logic [SEQ_W-1:0]             run_sequence;
   logic [7:0]                   run_blocks;
   logic [4:0]                   run_word;
   logic                         run_issuing;
+  logic                         run_walked;
   logic [TAG_W-1:0]             run_tag;
   logic                         run_fenced;
   logic                         run_close;
@@ -107,19 +113,32 @@ module kva_seq_cmd_release
   bank_cmd_t                    out_cmd;
   logic                         transfer;
   logic                         issue;
+  logic                         issue_last;
   logic [BANK_W-1:0]            issue_bank;
+  logic [4:0]                   word_after;
+  logic                         more_words;
 
-  logic [OUTSTANDING-1:0][BANK_W-1:0] return_banks;
-  logic [1:0]                   return_read;
-  logic [1:0]                   return_write;
-  logic [2:0]                   return_count;
+  logic [SLOTS-1:0][BANK_W-1:0]       slot_bank;
+  logic [SLOTS-1:0]                   slot_filled;
+  logic [SLOTS-1:0]                   slot_cleared;
+  logic [SLOTS-1:0]                   slot_done;
+  logic [SLOTS-1:0]                   slot_last;
+  logic [SLOTS-1:0][3:0]              slot_mask;
+  logic [SLOTS-1:0][3:0][PAGE_W-1:0]  slot_pages;
+  logic [SLOT_W-1:0]                  slot_read;
+  logic [SLOT_W-1:0]                  slot_write;
+  logic [SLOT_W:0]                    slot_count;
+  logic [SLOTS-1:0]                   slot_used;
+  logic [SLOTS-1:0]                   slot_ready;
+  logic [SLOTS-1:0]                   slot_take;
+  logic [SLOT_W-1:0]                  take_slot;
 
-  logic [3:0]                   walk_mask;
-  logic [3:0][PAGE_W-1:0]       walk_pages;
-  logic [1:0]                   walk_entry;
-  logic [3:0]                   walk_left;
-  logic                         walk_accept;
-  logic [3:0]                   return_mask;
+  logic [3:0]                   head_mask;
+  logic [1:0]                   head_entry;
+  logic [3:0]                   head_left;
+  logic                         head_ready;
+  logic                         head_done;
+  logic                         walk_finished;
 
   function automatic logic word_needed(input logic [4:0] word, input logic [7:0] blocks);
     return {1'b0, word[4], 2'b00, word[3:0]} < blocks;
@@ -131,7 +150,7 @@ module kva_seq_cmd_release
   assign descriptor_request  = next_valid && run_free;
   assign descriptor_sequence = next_sequence;
 
-  assign run_close = run_valid && !run_issuing && return_count == '0 && walk_mask == '0 && drain_free;
+  assign run_close = run_valid && !run_issuing && drain_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -143,11 +162,6 @@ module kva_seq_cmd_release
     end
   end
 
-  // Read-clear issue
-  assign transfer   = out_valid && bank_cmd_ready[out_bank];
-  assign issue      = run_valid && run_issuing && return_count < 3'(OUTSTANDING) && (!out_valid || transfer);
-  assign issue_bank = run_word[3:0] ^ run_sequence[3:0];
-
   always_ff @(posedge clk) begin
     if (run_load) begin
       run_sequence <= next_sequence;
@@ -157,6 +171,24 @@ module kva_seq_cmd_release
     end
   end
 
+  // Read-clear issue
+  always_comb begin
+    word_after = run_word + 5'd1;
+    more_words = 1'b1;
+    if (run_word[3:0] != 4'd15 && word_needed(run_word + 5'd1, run_blocks)) begin
+      word_after = run_word + 5'd1;
+    end else if (!run_word[4] && word_needed(5'd16, run_blocks)) begin
+      word_after = 5'd16;
+    end else begin
+      more_words = 1'b0;
+    end
+  end
+
+  assign transfer   = out_valid && bank_cmd_ready[out_bank];
+  assign issue      = run_valid && run_issuing && slot_count != (SLOT_W + 1)'(SLOTS) && (!out_valid || transfer);
+  assign issue_last = !more_words;
+  assign issue_bank = run_word[3:0] ^ run_sequence[3:0];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       run_issuing <= 1'b0;
@@ -165,13 +197,8 @@ module kva_seq_cmd_release
       run_issuing <= next_blocks != 8'd0;
       run_word    <= '0;
     end else if (issue) begin
-      if (run_word[3:0] != 4'd15 && word_needed(run_word + 5'd1, run_blocks)) begin
-        run_word <= run_word + 5'd1;
-      end else if (!run_word[4] && word_needed(5'd16, run_blocks)) begin
-        run_word <= 5'd16;
-      end else begin
-        run_issuing <= 1'b0;
-      end
+      run_word    <= word_after;
+      run_issuing <= more_words;
     end
   end
 
@@ -199,105 +226,173 @@ module kva_seq_cmd_release
   assign bank_cmd_bank  = out_bank;
   assign bank_cmd       = out_cmd;
 
-  // Returns in issue order
-  assign return_want = return_count != '0;
-  assign return_bank = return_banks[return_read];
+  // Returns: a slot takes its bank's release return unless an older slot
+  // still waits on the same bank, since a bank returns in order.
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_used
+    assign slot_used[slot] = (SLOT_W + 1)'(SLOT_W'(slot - int'(slot_read))) < slot_count;
+  end
 
   always_comb begin
-    walk_entry = 2'd0;
+    slot_ready = '0;
+    for (int age = 0; age < SLOTS; age++) begin
+      logic [SLOT_W-1:0] slot;
+      logic              blocked;
+      slot    = slot_read + SLOT_W'(age);
+      blocked = 1'b0;
+      for (int older = 0; older < age; older++) begin
+        logic [SLOT_W-1:0] earlier;
+        earlier = slot_read + SLOT_W'(older);
+        if (!slot_filled[earlier] && slot_bank[earlier] == slot_bank[slot]) begin
+          blocked = 1'b1;
+        end
+      end
+      slot_ready[slot] = slot_used[slot] && !slot_filled[slot] && !blocked
+                      && bank_ret_valid[slot_bank[slot]] && bank_ret_channel[slot_bank[slot]] == 1'(CH_RELEASE);
+    end
+  end
+
+  always_comb begin
+    slot_take = '0;
+    take_slot = slot_read;
+    for (int age = SLOTS - 1; age >= 0; age--) begin
+      if (slot_ready[slot_read + SLOT_W'(age)]) begin
+        take_slot = slot_read + SLOT_W'(age);
+      end
+    end
+    if (slot_ready != '0) begin
+      slot_take[take_slot] = 1'b1;
+    end
+  end
+
+  assign return_take = slot_ready != '0;
+
+  // A bank reports its zero writes in issue order, so a done belongs to the
+  // oldest slot of that bank still waiting for one.
+  always_comb begin
+    slot_done = '0;
+    for (int age = 0; age < SLOTS; age++) begin
+      logic [SLOT_W-1:0] slot;
+      logic              blocked;
+      slot    = slot_read + SLOT_W'(age);
+      blocked = 1'b0;
+      for (int older = 0; older < age; older++) begin
+        logic [SLOT_W-1:0] earlier;
+        earlier = slot_read + SLOT_W'(older);
+        if (!slot_cleared[earlier] && slot_bank[earlier] == slot_bank[slot]) begin
+          blocked = 1'b1;
+        end
+      end
+      slot_done[slot] = slot_used[slot] && !slot_cleared[slot] && !blocked && bank_done[slot_bank[slot]];
+    end
+  end
+  assign return_bank = slot_bank[take_slot];
+
+  // Walk of the oldest slot
+  assign head_mask = slot_mask[slot_read];
+
+  always_comb begin
+    head_entry = 2'd0;
     for (int e = 3; e >= 0; e--) begin
-      if (walk_mask[e]) begin
-        walk_entry = 2'(e);
+      if (head_mask[e]) begin
+        head_entry = 2'(e);
       end
     end
   end
 
-  assign walk_left   = walk_mask & ~(4'b1 << walk_entry);
-  assign walk_accept = walk_mask == '0 || (walk_left == '0 && count_grant);
-  assign return_take = return_want && return_ready && walk_accept;
-
-  for (genvar e = 0; e < 4; e++) begin : g_return
-    assign return_mask[e] = return_word[e*16 + 15];
-  end
+  assign head_left     = head_mask & ~(4'b1 << head_entry);
+  assign head_ready    = slot_count != '0 && slot_filled[slot_read] && slot_cleared[slot_read];
+  assign count_request = head_ready && head_mask != '0;
+  assign count_request_page = slot_pages[slot_read][head_entry];
+  assign head_done     = head_ready && (head_mask == '0 || (head_left == '0 && count_grant));
+  assign walk_finished = head_done && slot_last[slot_read];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      return_read  <= '0;
-      return_write <= '0;
-      return_count <= '0;
+      slot_read  <= '0;
+      slot_write <= '0;
+      slot_count <= '0;
     end else begin
       if (issue) begin
-        return_write <= return_write + 2'd1;
+        slot_write <= slot_write + SLOT_W'(1);
       end
-      if (return_take) begin
-        return_read <= return_read + 2'd1;
+      if (head_done) begin
+        slot_read <= slot_read + SLOT_W'(1);
       end
-      if (issue && !return_take) begin
-        return_count <= return_count + 3'd1;
-      end else if (!issue && return_take) begin
-        return_count <= return_count - 3'd1;
+      if (issue && !head_done) begin
+        slot_count <= slot_count + (SLOT_W + 1)'(1);
+      end else if (!issue && head_done) begin
+        slot_count <= slot_count - (SLOT_W + 1)'(1);
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      return_banks[return_write] <= issue_bank;
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_filled[slot] <= 1'b0;
+      end else if (issue && slot_write == slot) begin
+        slot_filled[slot] <= 1'b0;
+      end else if (slot_take[slot]) begin
+        slot_filled[slot] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_cleared[slot] <= 1'b0;
+      end else if (issue && slot_write == slot) begin
+        slot_cleared[slot] <= 1'b0;
+      end else if (slot_done[slot]) begin
+        slot_cleared[slot] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (issue && slot_write == slot) begin
+        slot_bank[slot] <= issue_bank;
+        slot_last[slot] <= issue_last;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (slot_take[slot]) begin
+        for (int e = 0; e < 4; e++) begin
+          slot_mask[slot][e]  <= return_word[e*16 + 15];
+          slot_pages[slot][e] <= return_word[e*16 +: PAGE_W];
+        end
+      end else if (count_grant && slot_read == slot) begin
+        slot_mask[slot] <= head_left;
+      end
     end
   end
 
-  // One page per cycle
-  assign count_request      = walk_mask != '0;
-  assign count_request_page = walk_pages[walk_entry];
+  // A command's walk ends with its last slot. Walks end in command order, so
+  // the end belongs to the drain slot's command if that one is still walking.
+  logic drain_walked;
+  logic drain_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      walk_mask <= '0;
-    end else if (return_take) begin
-      walk_mask <= return_mask;
-    end else if (count_grant) begin
-      walk_mask <= walk_left;
+      run_walked <= 1'b0;
+    end else if (run_load) begin
+      run_walked <= next_blocks == 8'd0;
+    end else if (walk_finished && !(drain_valid && !drain_walked)) begin
+      run_walked <= 1'b1;
     end
   end
-
-  for (genvar e = 0; e < 4; e++) begin : g_pages
-    always_ff @(posedge clk) begin
-      if (return_take) begin
-        walk_pages[e] <= return_word[e*16 +: PAGE_W];
-      end
-    end
-  end
-
-  // ==========================================================================
-  // Write drain
-  // ==========================================================================
-  logic drained;
-
-  kva_seq_cmd_drain u_drain (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .issue_valid (issue),
-    .issue_bank  (issue_bank),
-    .done        (bank_done),
-    .close       (run_close),
-    .drained     (drained),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .idle        ()
-    /* verilator lint_on PINCONNECTEMPTY */
-  );
 
   // ==========================================================================
   // Drain slot
   // ==========================================================================
-  // The invalidate follows the last clear, and the completion follows the
-  // invalidate by a cycle so that the lanes have applied it.
+  // A command's walk ends after its last zero write and its last page, then
+  // the invalidate follows, and the completion follows the invalidate by a
+  // cycle so that the lanes have applied it.
   typedef enum logic [1:0] {
     DRAIN_WAIT,
     DRAIN_INVALIDATE,
     DRAIN_COMPLETE
   } drain_state_t;
 
-  logic             drain_valid;
   drain_state_t     drain_state;
   logic [SEQ_W-1:0] drain_sequence;
   logic [TAG_W-1:0] drain_tag;
@@ -317,7 +412,7 @@ module kva_seq_cmd_release
     end else if (drain_valid) begin
       case (drain_state)
         DRAIN_WAIT: begin
-          if (drained) begin
+          if (drain_walked) begin
             drain_state <= DRAIN_INVALIDATE;
           end
         end
@@ -336,6 +431,16 @@ module kva_seq_cmd_release
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_walked <= 1'b0;
+    end else if (run_close) begin
+      drain_walked <= run_walked || (walk_finished && !(drain_valid && !drain_walked));
+    end else if (walk_finished) begin
+      drain_walked <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (run_close) begin
       drain_sequence <= run_sequence;
       drain_tag      <= run_tag;
@@ -348,6 +453,9 @@ module kva_seq_cmd_release
   assign completion_request          = drain_valid && drain_state == DRAIN_COMPLETE;
   assign completion_tag              = drain_tag;
   assign fence_done                  = drain_leaving && drain_fenced;
+
+  no_walk_end_without_command: assert property (@(posedge clk) disable iff (!rst_n)
+    !(walk_finished && !(drain_valid && !drain_walked) && !(run_valid && !run_walked)));
 
   // ==========================================================================
   // Sequences held
