@@ -183,7 +183,8 @@ Release
 
 Release removes every block of ``sequence``. Each of its pages loses one
 reference, and a page whose last reference goes returns to the free pool.
-Releasing a sequence of length 0 completes OK at once.
+A page returns to the pool only after its table entry has been cleared.
+Releasing a sequence of length 0 completes OK.
 
 Pool exhaustion and parked commands
 -----------------------------------
@@ -304,7 +305,10 @@ Two lanes on one bank                     Round robin, the loser stalls one cycl
 Gather during an append to its sequence   Fault or the new page until the completion, the new
                                           page after it
 Gather during a release of its sequence   The old page or fault until the completion, fault
-                                          after it
+                                          after it. The old page may already have been given
+                                          to another sequence when the response leaves, so
+                                          its content is defined only until the release's
+                                          completion
 Gather during a copy-on-write append      P until the copy handshake, either P or Q until the
                                           completion, Q after it
 Fork and release sharing a page           The page returns to the pool when its last

@@ -9,10 +9,10 @@ set block [ord::get_db_block]
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x64" && [$inst getOrient] eq "R0"} {
-    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
     $inst setPlacementStatus PLACED
     $inst setOrient MY
-    $inst setLocation [$box xMin] [$box yMin]
+    $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     puts "fault: [$inst getName] turned to MY"
     break
