@@ -206,6 +206,11 @@ Parking never fills the queue, so a release can always enter and free pages.
 Order
 -----
 
+When more than one refusal applies, the status is the first of OPCODE, BUSY,
+RANGE and STATE. Completions are matched to commands by tag, because a BUSY
+completion can leave before the completion of the parked command that caused
+it.
+
 Commands naming a common sequence (as sequence, parent or child) run in the
 order in which they were accepted. A command waits while an older queued
 command names any of its sequences, so a fork from P to C followed by an
@@ -251,7 +256,8 @@ Offset   Name              Access  Reset        Content
 0x030    PAGE_ALLOCATIONS  RO      0            Pages taken from the pool
 0x034    PAGE_RELEASES     RO      0            Pages returned to the pool
 0x038    COPIES            RO      0            Copy commands sent
-0x03C    REFUSALS          RO      0            Commands parked for want of a page
+0x03C    REFUSALS          RO      0            Parks for want of a page, each retry
+                                                that parks again counted anew
 0x040    COMMANDS          RO      0            Completions sent
 =======  ================  ======  ===========  ====================================================
 
@@ -346,6 +352,7 @@ Revision A1 keeps every port, field and register above and changes two
 behaviours. While ``STATUS.low`` is set, appends to sequences of length 0
 park instead of taking a page, and appends and copies of running sequences go
 on. A fork increment that would take a page past 256 references keeps it at
-256 and sets ``STATUS`` bit 3, which is sticky and cleared by writing 1. In
-revision A0 a page must not be given more than 256 references, since its
-count wraps.
+256 and sets ``STATUS`` bit 3, which is sticky and cleared by writing 1. A
+page holds at most 128 references in normal use, one for each sequence, so
+the count cannot overflow through the ports in either revision. In revision
+A0 a count that had been corrupted past 256 references would wrap.
