@@ -425,6 +425,9 @@ package kva_ref_pkg;
         kva_ref_command command = waiting[index];
         if (free_count() == 0) break;
         unpark(command);
+        // A resumed append enters the grow engine again, and its pages count
+        // as new-sequence pages only when the sequence is still empty.
+        command.new_sequence = (length[command.sequence_id] == 0);
         grow(command, cycle);
       end
     endfunction

@@ -1420,7 +1420,97 @@ module kva_tb;
     sweep(5);
     sweep(40);
     check_free_count("after the third exhaustion");
-    check_counters("after exhaustion", 0);
+
+    // Parked sequences with each value of every sequence bit
+    release_all();
+    park_every_bit();
+    check_counters("after exhaustion");
+  endtask
+
+  // A parked sequence answers BUSY, and each sequence one bit away does not.
+  // The probes are queued at once so that the first of them meets the park.
+  task automatic probe_parked(int target, string what);
+    int ids[10];
+    ids[0] = send(OP_APPEND, target, 0, 0);
+    ids[1] = send(OP_FORK, 120, target, 64);
+    ids[2] = send(OP_FORK, target, 121, 64);
+    for (int bit_index = 0; bit_index < 7; bit_index++) ids[3 + bit_index] = send(OP_APPEND, target ^ (1 << bit_index), 0, 0);
+    expect_status(ids[0], ST_BUSY, $sformatf("%s: append to parked seq %0d", what, target));
+    expect_status(ids[1], ST_BUSY, $sformatf("%s: fork from parked seq %0d", what, target));
+    expect_status(ids[2], ST_BUSY, $sformatf("%s: fork into parked seq %0d", what, target));
+    for (int bit_index = 0; bit_index < 7; bit_index++)
+      expect_status(ids[3 + bit_index], ST_RANGE,
+                    $sformatf("%s: empty append to seq %0d beside parked seq %0d", what, target ^ (1 << bit_index), target));
+  endtask
+
+  task automatic release_all();
+    for (int sequence_id = 0; sequence_id < 128; sequence_id++)
+      if (model.length[sequence_id] != 0) void'(send(OP_RELEASE, sequence_id, 0, 0));
+    wait_quiet(8000);
+    expect_register(REG_FREE_COUNT, PAGES, "pool full after releasing every sequence");
+  endtask
+
+  task automatic park_every_bit();
+    int targets[4] = '{0, 127, 42, 85};
+    int single     = 100;
+    int id;
+    int release_id;
+    bit [31:0] new_before;
+    longint    new_expected;
+
+    // Twelve one-page sequences, the rest of the pool in fillers
+    for (int index = 0; index < 12; index++) void'(send(OP_APPEND, 100 + index, 0, 1));
+    wait_quiet(2000);
+    for (int index = 0; index < 15; index++) void'(send(OP_APPEND, 16 + index, 0, MAX_TOKENS));
+    wait_quiet(8000);
+    run_command(OP_APPEND, 31, 0, model.free_count() * TOKENS_PER_PAGE, ST_OK, "last pages");
+    expect_register(REG_FREE_COUNT, 0, "pool empty before parking");
+
+    // Each append needs three pages and gets one per release
+    read_register(REG_NEW_SEQUENCES, new_before);
+    new_expected = model.new_sequence_pages;
+    foreach (targets[index]) begin
+      int target = targets[index];
+      id = send(OP_APPEND, target, 0, 3 * TOKENS_PER_PAGE);
+      probe_parked(target, "parking");
+      expect_parked(id, $sformatf("append of three pages to seq %0d", target));
+      probe_parked(target, "parked");
+      for (int step = 0; step < 2; step++) begin
+        release_id = send(OP_RELEASE, single++, 0, 0);
+        probe_parked(target, "parking again");
+        expect_status(release_id, ST_OK, "release of one page");
+        wait_cycles(100);
+        if (done_cycle.exists(id)) fail($sformatf("append to seq %0d completed with pages missing", target));
+        probe_parked(target, "parked again");
+      end
+      if (index == 3) begin
+        run_command(OP_RELEASE, target, 0, 0, ST_OK, "release of a parked sequence");
+        if (done_status[id] != ST_CANCELLED)
+          fail($sformatf("parked append to seq %0d completed %s, expected CANCELLED", target, status_name(done_status[id])));
+      end
+      else begin
+        run_command(OP_RELEASE, single++, 0, 0, ST_OK, "release of the third page");
+        expect_status(id, ST_OK, $sformatf("append to seq %0d after three releases", target));
+        run_command(OP_APPEND, target, 0, 0, ST_RANGE, $sformatf("empty append to seq %0d once resumed", target));
+      end
+      sweep(target, 4);
+    end
+    wait_quiet(2000);
+
+    // A release that follows its parking append at once cancels it
+    foreach (targets[index]) begin
+      int target = targets[index] ^ (index < 2 ? 2 : 0);
+      if (model.free_count() != 0) run_command(OP_APPEND, 60, 0, model.free_count() * TOKENS_PER_PAGE, ST_OK, "refill");
+      id         = send(OP_APPEND, target, 0, 3 * TOKENS_PER_PAGE);
+      release_id = send(OP_RELEASE, target, 0, 0);
+      expect_status(release_id, ST_OK, $sformatf("release of seq %0d behind its parking append", target));
+      expect_status(id, ST_CANCELLED, $sformatf("append to seq %0d released as it parked", target));
+    end
+    wait_quiet(2000);
+    check_free_count("after parking every bit");
+    expect_register(REG_NEW_SEQUENCES, new_before + model.new_sequence_pages - new_expected,
+                    "NEW_SEQUENCES after resumed appends to new sequences");
+    expect_register(REG_REFUSALS, model.refusals, "REFUSALS after parking every bit");
   endtask
 
   // ==========================================================================
@@ -1478,7 +1568,90 @@ module kva_tb;
     expect_register(REG_FREE_COUNT, 0, "every page allocated again");
     sweep(64);
     sweep(79);
+
+    // Every page released, each entry position answers fault with page 0
+    for (int sequence_id = 64; sequence_id < 80; sequence_id++) void'(send(OP_RELEASE, sequence_id, 0, 0));
+    wait_quiet(8000);
+    for (int sequence_id = 64; sequence_id < 80; sequence_id++) sweep(sequence_id, 128);
+    expect_register(REG_FREE_COUNT, PAGES, "pool full after releasing every page");
+
+    churn_near_empty();
+    shared_count_bursts();
     check_counters("after counts");
+  endtask
+
+  // Pops and pushes a few slots apart, around all four free-list macros
+  task automatic churn_near_empty();
+    int pages[3] = '{4, 3, 7};
+    int holder;
+    int spare;
+    int id;
+
+    foreach (pages[phase]) begin
+      int free_pages = pages[phase];
+      for (int sequence_id = 0; sequence_id < 15; sequence_id++) void'(send(OP_APPEND, sequence_id, 0, MAX_TOKENS));
+      void'(send(OP_APPEND, 15, 0, (128 - 2 * free_pages) * TOKENS_PER_PAGE));
+      void'(send(OP_APPEND, 16, 0, free_pages * TOKENS_PER_PAGE));
+      wait_quiet(8000);
+      expect_register(REG_FREE_COUNT, free_pages, "pool nearly empty");
+      holder = 16;
+      spare  = 17;
+      for (int round = 0; round < 24; round++) begin
+        if (round % 3 == 2) begin
+          void'(send(OP_RELEASE, holder, 0, 0));
+          id = send(OP_APPEND, spare, 0, free_pages * TOKENS_PER_PAGE - round % 5);
+        end
+        else begin
+          id = send(OP_APPEND, spare, 0, free_pages * TOKENS_PER_PAGE - round % 5);
+          void'(send(OP_RELEASE, holder, 0, 0));
+        end
+        expect_status(id, ST_OK, "append beside a release on a nearly empty pool");
+        wait_quiet(500);
+        sweep(spare);
+        if (round % 6 == 5) check_free_count("churn on a nearly empty pool");
+        holder = spare;
+        spare  = 33 - spare;
+      end
+      release_all();
+    end
+  endtask
+
+  // Count updates of one page from sequences that share no name, back to back
+  task automatic shared_count_bursts();
+    int order[$];
+
+    build(0, 100);
+    for (int child = 1; child < 16; child++) run_command(OP_FORK, child, child - 1, 100, ST_OK, "fork chain");
+    for (int index = 0; index < 16; index++) void'(send(OP_FORK, 16 + index, index, 30));
+    wait_quiet(2000);
+    check_free_count("after sixteen forks of one page");
+    for (int index = 0; index < 16; index++) begin
+      void'(send(OP_FORK, 32 + index, 16 + index, 20));
+      void'(send(OP_RELEASE, index, 0, 0));
+    end
+    wait_quiet(2000);
+    check_free_count("after forks beside releases");
+    for (int index = 0; index < 16; index++) begin
+      void'(send(OP_FORK, 48 + index, 32 + index, 10));
+      void'(send(OP_RELEASE, 16 + index, 0, 0));
+    end
+    wait_quiet(2000);
+    check_free_count("after forks beside releases of their parents' sharers");
+    for (int sequence_id = 0; sequence_id < 64; sequence_id++) sweep(sequence_id, 3);
+
+    for (int sequence_id = 32; sequence_id < 64; sequence_id++) order.push_back(sequence_id);
+    for (int index = order.size() - 1; index > 0; index--) begin
+      int other = random.range(0, index);
+      int value = order[index];
+      order[index] = order[other];
+      order[other] = value;
+    end
+    while (order.size() != 0) begin
+      run_command(OP_RELEASE, order.pop_front(), 0, 0, ST_OK, "release of one sharer");
+      wait_quiet(200);
+      check_free_count("sharers remain");
+    end
+    expect_register(REG_FREE_COUNT, PAGES, "page returned with its last sharer");
   endtask
 
   // ==========================================================================
@@ -1568,6 +1741,52 @@ module kva_tb;
     axi_read(address, data, response, aborted);
     if (aborted || response != SLVERR || data != 0)
       fail($sformatf("read of unmapped %h: data %h response %0d, expected 0 with SLVERR", address, data, response));
+  endtask
+
+  // Blocks never gathered before, each gathered once and then repeated
+  task automatic exact_cache_hits();
+    int        first_block = 0;
+    bit        churn_on;
+    bit [31:0] hits_before;
+    bit [31:0] hits_after;
+
+    run_command(OP_APPEND, 8, 0, 32 * TOKENS_PER_PAGE, ST_OK, "append of 32 blocks for the caches");
+    wait_quiet(500);
+    for (int round = 0; round < 5; round++) begin
+      int entries = round == 1 ? 5 : round == 2 ? 3 : 8;
+      read_register(REG_CACHE_HITS, hits_before);
+      // Rounds 3 and 4 fill while releases of another sequence invalidate it
+      churn_on = round >= 3;
+      fork
+        while (churn_on) begin
+          @(posedge core_clk);
+          if (command_queue.size() == 0 && !command_holding && model.quiet())
+            void'(send(model.length[9] == 0 ? OP_APPEND : OP_RELEASE, 9, 0, 1 + round));
+        end
+        begin
+          for (int index = 0; index < entries; index++) begin
+            for (int lane = 0; lane < LANE_COUNT; lane++) gather(lane, 8, first_block + (index + lane) % entries);
+            wait_gathers(200);
+          end
+          churn_on = 0;
+        end
+      join
+      wait_quiet(500);
+      for (int index = 0; index < entries; index++) begin
+        for (int lane = 0; lane < LANE_COUNT; lane++) gather(lane, 8, first_block + (index + 3 * lane) % entries);
+        wait_gathers(200);
+      end
+      for (int visit = 0; visit < 2; visit++) begin
+        for (int lane = 0; lane < LANE_COUNT; lane++) gather(lane, 8, 32 + lane);
+        wait_gathers(200);
+      end
+      read_register(REG_CACHE_HITS, hits_after);
+      if (hits_after - hits_before != LANE_COUNT * entries)
+        fail($sformatf("CACHE_HITS rose by %0d when %0d cached blocks and one fault were gathered again on each lane, expected %0d",
+                       hits_after - hits_before, entries, LANE_COUNT * entries));
+      first_block += entries;
+    end
+    check_counters("after exact cache hits");
   endtask
 
   task automatic test_axi();
@@ -1708,6 +1927,7 @@ module kva_tb;
     run_command(OP_RELEASE, 5, 0, 0, ST_OK, "release of 8 pages");
     wait_quiet(500);
     check_counters("after counter traffic");
+    exact_cache_hits();
 
     // Exhausted flag
     id = model.free_count() / 128;
