@@ -159,7 +159,11 @@ module kva_seq_cmd_grow
   // command is moved to the output register only when its bank is ready and
   // not taking the command in the output register, and it is then taken in
   // the next cycle.
-  localparam int PENDING   = 8;
+  // The buffer drains at most one command a cycle, the rate at which pages
+  // arrive, so a cycle without a pick raises its fill for as long as appends
+  // stream. Sixteen entries absorb the cycles lost where consecutive appends
+  // meet on the same banks.
+  localparam int PENDING   = 16;
   localparam int PENDING_W = $clog2(PENDING + 1);
 
   logic [PENDING-1:0]                 pending_valid;

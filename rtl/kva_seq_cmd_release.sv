@@ -229,7 +229,12 @@ module kva_seq_cmd_release
   // Returns: a slot takes its bank's release return unless an older slot
   // still waits on the same bank, since a bank returns in order.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_used
-    assign slot_used[slot] = (SLOT_W + 1)'(SLOT_W'(slot - int'(slot_read))) < slot_count;
+    logic [SLOT_W-1:0] offset;
+
+    // The offset is held unsigned, since a sized cast of a signed difference
+    // stays signed and would sign-extend offsets 4 to 7 past the count.
+    assign offset          = SLOT_W'(slot) - slot_read;
+    assign slot_used[slot] = {1'b0, offset} < slot_count;
   end
 
   always_comb begin
