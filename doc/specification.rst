@@ -422,7 +422,15 @@ block's page is queried, so that the copy-on-write decision is ready when it
 starts. For each new block the grow engine requests a page, and a granted page
 is written as the entry ``{valid, page}`` with ``BANK_ENTRY_WRITE`` on the
 grow channel, one block per cycle. A request is a new-sequence allocation when
-the sequence had length 0 when the command entered the engine.
+the sequence had length 0 when the command entered the engine, so a resumed
+append counts only while its sequence is still empty.
+
+Entry writes wait in a 16-entry buffer and leave for any bank whose grow
+channel is free, oldest first and in order within a bank. The buffer drains
+one command per cycle, the same rate at which pages arrive, so it absorbs the
+cycles lost where consecutive appends meet on the same banks. A page is
+requested only while the buffer has room. Depths of 8 and 12 stalled the
+workload's appends in private stress runs, and 16 did not.
 
 When the last page has been granted, the command moves to the drain slot,
 which writes the descriptor (new length and last page) and waits until every
@@ -474,19 +482,17 @@ Release
 
 A release clears the sequence's descriptor when it starts. It then walks the
 table words that hold blocks below ``ceil(L/64)`` with ``BANK_READ_CLEAR`` on
-the release channel, with up to four reads outstanding, and takes the returned
-words in issue order. Each valid entry's page is decremented, one page per
+the release channel, with up to eight reads outstanding. A returned word is
+taken as soon as it arrives, and the pages are walked in issue order. Each valid entry's page is decremented, one page per
 cycle, and a page whose stored count is 0 returns to the free list. After the
 done pulse of the last clear the invalidate is broadcast, and the completion
 is queued one cycle later, when every lane has applied it. A release of a
 sequence of length 0 walks no word.
 
-A word's pages must be freed only after its zero write has been performed,
-since otherwise a page is free while the table still maps it (counterexample
-C1 of the Hongze-KVA Protocol Models). The release engine of this revision
-decrements a word's pages as soon as it takes the returned word, while the
-bank may still hold the zero write behind lane reads for up to 16 cycles.
-This is an open point of the RTL. The last decrements of a release can
+A word's pages are freed only after the bank's done pulse for its zero write,
+and the bank writes the zeros only after the word has been taken, since
+otherwise a page is free while the table still maps it (counterexamples C1
+and C2 of the Hongze-KVA Protocol Models). The last decrements of a release can
 still be in the count pipeline when its completion is queued, so its free
 level may not yet include them.
 
