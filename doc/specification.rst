@@ -429,8 +429,9 @@ Entry writes wait in a 16-entry buffer and leave for any bank whose grow
 channel is free, oldest first and in order within a bank. The buffer drains
 one command per cycle, the same rate at which pages arrive, so it absorbs the
 cycles lost where consecutive appends meet on the same banks. A page is
-requested only while the buffer has room. Depths of 8 and 12 stalled the
-workload's appends in private stress runs, and 16 did not.
+requested only while the buffer has room. The buffer cannot drain faster than
+pages arrive, so a long stream of appends that keeps meeting on busy banks can
+still fill it and lose a cycle now and then.
 
 When the last page has been granted, the command moves to the drain slot,
 which writes the descriptor (new length and last page) and waits until every
