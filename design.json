@@ -77,7 +77,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "Makefile",
+    "config": "flow/config.tcl",
     "sdc": [
       "flow/constraints/kva_func.sdc"
     ]

@@ -4,7 +4,7 @@
 module kva
   import kva_pkg::*;
 #(
-  parameter int CACHE_ENTRIES = 8
+  parameter int CACHE_ENTRIES = 4
 ) (
   // Clocks and resets
   input  logic                   core_clk,

@@ -4,7 +4,7 @@
 module kva_lane
   import kva_pkg::*;
 #(
-  parameter int CACHE_ENTRIES = 8
+  parameter int CACHE_ENTRIES = 4
 ) (
   input  logic                       clk,
   input  logic                       rst_n,

@@ -16,6 +16,7 @@ module kva_tb;
   localparam bit [11:0] REG_COUNTER_CLEAR    = 12'h010;
   localparam bit [11:0] REG_TRANSLATIONS     = 12'h020;
   localparam bit [11:0] REG_CACHE_HITS       = 12'h024;
+  localparam int        CACHE_ENTRIES        = 4;
   localparam bit [11:0] REG_FAULTS           = 12'h028;
   localparam bit [11:0] REG_NEW_SEQUENCES    = 12'h02C;
   localparam bit [11:0] REG_PAGE_ALLOCATIONS = 12'h030;
@@ -1753,7 +1754,7 @@ module kva_tb;
     run_command(OP_APPEND, 8, 0, 32 * TOKENS_PER_PAGE, ST_OK, "append of 32 blocks for the caches");
     wait_quiet(500);
     for (int round = 0; round < 5; round++) begin
-      int entries = round == 1 ? 5 : round == 2 ? 3 : 8;
+      int entries = round == 1 ? CACHE_ENTRIES - 1 : round == 2 ? CACHE_ENTRIES - 2 : CACHE_ENTRIES;
       read_register(REG_CACHE_HITS, hits_before);
       // Rounds 3 and 4 fill while releases of another sequence invalidate it
       churn_on = round >= 3;

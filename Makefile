@@ -1,0 +1,94 @@
+# ----------------------------------------------------------------------------
+# Makefile  Hongze-KVA build from RTL through placement
+# ----------------------------------------------------------------------------
+DESIGN   ?= design.json
+BUILD    ?= build/kva
+THREADS  ?= 8
+YOSYS    ?= yosys
+OPENROAD ?= openroad
+PYTHON   ?= python3
+
+export BUILD_DIR   = $(BUILD)
+export DESIGN_JSON = $(DESIGN)
+export THREADS
+
+# Yosys's ABC hangs with a long TMPDIR
+export TMPDIR = /tmp
+
+RTL     := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+SOURCES := $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN)")); print(d["top"], *d["files"], *d["inc"])')
+CONFIG  := flow/config.tcl
+SDC     := flow/constraints/kva_func.sdc flow/constraints/kva_shift.sdc /opt/signoff/sdc.tcl
+LOGS    := $(BUILD)/logs
+RUN_OR  := timeout 7200 $(OPENROAD) -no_init -exit
+
+.PHONY: synth scan floorplan pdn place flow-ci check-floorplan clean FORCE
+
+synth:     $(BUILD)/1_synth.v
+scan:      $(BUILD)/2_scan.odb
+floorplan: $(BUILD)/3_floorplan.odb
+pdn:       $(BUILD)/4_pdn.odb
+place:     $(BUILD)/5_place.odb
+
+# ============================================================================
+# Content keys
+# ============================================================================
+# A stage's key holds the hash of its inputs and is rewritten only when that
+# hash changes. Each stage depends on its key alone, so it is redone when the
+# content of an input changes and never for a new date. Synthesis reads only
+# the top, files and include folders of the design description.
+HASH = @mkdir -p $(LOGS) $(BUILD)/reports && \
+  { sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1; echo $(KEY_EXTRA); } | sha256sum > $@.new && \
+  { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+$(BUILD)/1_synth.key: KEY_EXTRA = $(SOURCES)
+$(BUILD)/1_synth.key: $(RTL) flow/synth.tcl $(CONFIG) FORCE
+	$(HASH)
+$(BUILD)/2_scan.key: $(BUILD)/1_synth.v flow/scan.tcl $(CONFIG) FORCE
+	$(HASH)
+$(BUILD)/3_floorplan.key: $(BUILD)/2_scan.odb flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(CONFIG) FORCE
+	$(HASH)
+$(BUILD)/4_pdn.key: $(BUILD)/3_floorplan.odb flow/pdn.tcl $(CONFIG) FORCE
+	$(HASH)
+$(BUILD)/5_place.key: $(BUILD)/4_pdn.odb flow/place.tcl flow/stitch.tcl flow/report.tcl flow/picture.py $(SDC) $(CONFIG) FORCE
+	$(HASH)
+
+FORCE:
+
+# ============================================================================
+# Stages
+# ============================================================================
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.key
+	timeout 3600 $(YOSYS) -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+
+$(BUILD)/2_scan.odb: $(BUILD)/2_scan.key
+	$(RUN_OR) flow/scan.tcl > $(LOGS)/2_scan.log 2>&1 || { tail -20 $(LOGS)/2_scan.log; exit 1; }
+
+$(BUILD)/3_floorplan.odb: $(BUILD)/3_floorplan.key
+	$(RUN_OR) flow/floorplan.tcl > $(LOGS)/3_floorplan.log 2>&1 || { tail -20 $(LOGS)/3_floorplan.log; exit 1; }
+
+$(BUILD)/4_pdn.odb: $(BUILD)/4_pdn.key
+	$(RUN_OR) flow/pdn.tcl > $(LOGS)/4_pdn.log 2>&1 || { tail -20 $(LOGS)/4_pdn.log; exit 1; }
+
+$(BUILD)/5_place.odb: $(BUILD)/5_place.key
+	$(RUN_OR) flow/place.tcl > $(LOGS)/5_place.log 2>&1 || { tail -20 $(LOGS)/5_place.log; exit 1; }
+
+# ============================================================================
+# Checks
+# ============================================================================
+# The floorplan check reads what is built and builds nothing, so that it
+# judges a damaged database as it stands.
+check-floorplan:
+	@mkdir -p $(LOGS)
+	$(RUN_OR) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep -E '^(PASS|FAIL|ERROR)'; \
+	  grep -q '^CHECK PASS' $(LOGS)/check_floorplan.log
+
+# Through placement, failing on an unconstrained endpoint, a constraint that
+# matches nothing, an illegal macro or an unconnected supply
+flow-ci: place
+	@! grep -E 'STA-[0-9]+.*not found' $(LOGS)/5_place.log
+	@grep -q '^CI PASS' $(BUILD)/reports/place_ci.txt || { cat $(BUILD)/reports/place_ci.txt; exit 1; }
+	$(MAKE) check-floorplan
+
+clean:
+	rm -rf $(BUILD)

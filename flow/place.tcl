@@ -1,0 +1,59 @@
+# ----------------------------------------------------------------------------
+# place.tcl  Global placement, scan stitch, repair, detailed placement
+# ----------------------------------------------------------------------------
+source flow/config.tcl
+set build   $::env(BUILD_DIR)
+set reports $build/reports
+
+read_db $build/4_pdn.odb
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_sdc flow/constraints/kva_func.sdc
+source $platform_dir/setRC.tcl
+
+# The SDC holds scan_en and test_mode by case analysis, which would leave
+# their nets unbuffered. The flow frees them, so they are repaired like any
+# other net and shift paths are timed at the functional clock.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+set_thread_count $::env(THREADS)
+set_dont_use $dont_use_place
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# ============================================================================
+# Global placement
+# ============================================================================
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+source flow/stitch.tcl
+
+# Synthesis leaves one tie cell of each kind for the whole block. Each load
+# gets its own copy beside it, so no tie net crosses the die.
+foreach {cell pin} [concat $tie_high $tie_low] {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout $library/$cell/$pin
+}
+
+# ============================================================================
+# Repair and legalization
+# ============================================================================
+estimate_parasitics -placement
+repair_design
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+write_db $build/5_place.odb
+
+# ============================================================================
+# Reports
+# ============================================================================
+# Reports time mode func as sign-off reads it, with the case analysis back
+read_sdc flow/constraints/kva_func.sdc
+estimate_parasitics -placement
+source flow/report.tcl
