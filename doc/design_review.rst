@@ -119,8 +119,9 @@ margin.
      - Serious
      - Inner channels are 18 um and outer ones 12 um, and the per-lane
        dispatch registers sit in a band south of the array.
-     - First placement run, channel density from the floorplan check. Not
-       covered yet, because no placement has been run.
+     - Placement runs r01 to r05 in ``runs/`` (channel widths held by the
+       floorplan check, global route overflow 0). The dispatch band is not
+       fenced, and the density of each channel is not yet reported.
    * - R11
      - The banks put 32 mW into about 0.016 mm2. Scaled from 2.7% at
        1.6 W/mm2 with one feed point per 50 um bump, the drop over the array
@@ -131,8 +132,9 @@ margin.
        feed points modeled as 16 um pads on the M9 straps at 40 um, and a
        stronger grid over the array rather than another feed.
      - Sign-off ``ir`` check at ``kva``, the early grid check in CI, and
-       ``check_power_grid`` on both rails in the grid stage. Not covered
-       yet, because no grid has been built in a run.
+       ``check_power_grid`` on both rails in the grid stage. The grid is
+       built and connected in every placement run, and the early check
+       passes. The ``ir`` check needs the routed design and has not run.
    * - R12
      - Inside the array, rows exist only in channels about 45 um apart. A
        32 um grid lands clusters in two of five channels, and a point in the
@@ -152,8 +154,10 @@ margin.
      - Count the final netlist without fill, taps and end caps, forecast it
        from the first placement's growth, set ``CACHE_ENTRIES`` once from the
        forecast, and report any gap.
-     - First synthesis and placement records in ``runs/``. Not covered yet,
-       because neither has been run.
+     - Synthesis and placement records r01 to r05 in ``runs/``. Synthesis
+       already gives about 49,000 standard cells, so ``CACHE_ENTRIES`` is set
+       to 4, its lowest value, and the count after the clock trees and hold
+       repair is forecast above the target. The gap stays open.
    * - S1
      - With the A0 pool empty, or in A1 with the low flag set and four
        new-sequence appends waiting, four refused commands that return to the
