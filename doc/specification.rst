@@ -68,7 +68,7 @@ through a wrapper.
      - Kit macro and cell instances
 
 The one sizing parameter is ``CACHE_ENTRIES``, the number of entries in each
-lane cache. It is 8 by default and may take any value from 4 to 16. Its final
+lane cache. It is 4 and may take any value from 4 to 16. Its final
 value is set once, as described in `Instance count`_.
 
 Gather pipeline
@@ -1165,3 +1165,10 @@ final count is forecast from it, and ``CACHE_ENTRIES`` is set once to
 every lane is about 480 instances, so the parameter moves the count by about
 -1,900 to +3,800. A gap that it cannot close is
 reported and not padded.
+
+The first full synthesis with the grow buffer of 16 entries gave 49,345
+standard cells (run r05), and placement with repair added 4%, to 51,310.
+With the clock trees and hold repair still to come, the forecast lies well
+above 48,000 even at the lowest setting, so ``CACHE_ENTRIES`` is 4. The gap
+is recorded in the sign-off's pending list until the count after the clock
+trees is measured.
