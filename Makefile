@@ -92,3 +92,46 @@ flow-ci: place
 
 clean:
 	rm -rf $(BUILD)
+
+# ============================================================================
+# Scan shift and four-state reset simulation
+# ============================================================================
+# Both read the placed database as it stands and build nothing. LVT and SLVT
+# cells of the netlist are simulated with the kit's RVT models, which have the
+# same function, because the kit has Verilog models of RVT cells only.
+CELL_MODELS  := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
+  asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v \
+  asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
+MACRO_MODELS := tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v
+IVERILOG     ?= iverilog
+VVP          ?= vvp
+
+# Each check writes its own netlist, so that both can run at once
+define sim_netlist
+	@rm -rf $(SIM) && mkdir -p $(SIM) $(LOGS)
+	SIM_DIR=$(SIM) $(RUN_OR) tests/scan/netlist.tcl > $(SIM)/netlist.log 2>&1 || { tail -20 $(SIM)/netlist.log; exit 1; }
+	sed -E 's/(_ASAP7_75t)_(L|SL) /\1_R /' $(SIM)/kva.v > $(SIM)/kva_rvt.v
+endef
+
+.PHONY: check-scan check-xprop
+
+check-scan:  SIM = $(BUILD)/scan
+check-xprop: SIM = $(BUILD)/xprop
+
+# Shift mode, pattern through all nine chains, lengths from the database
+check-scan:
+	$(sim_netlist)
+	$(IVERILOG) -g2012 -s kva_scan_tb -o $(SIM)/scan.vvp tests/scan/kva_scan_tb.sv $(SIM)/kva_rvt.v \
+	  $(CELL_MODELS) $(MACRO_MODELS) > $(LOGS)/check_scan.log 2>&1 || { tail -20 $(LOGS)/check_scan.log; exit 1; }
+	timeout 1800 $(VVP) -n $(SIM)/scan.vvp +chains=$(SIM)/chains.txt 2>&1 | tee -a $(LOGS)/check_scan.log | \
+	  grep -E '^(PASS|FAIL|SCAN|chain )'; grep -q '^SCAN PASS' $(LOGS)/check_scan.log
+
+# Both resets at their minimum length from an unknown state, control outputs
+# known from the first edge on
+check-xprop:
+	$(sim_netlist)
+	$(IVERILOG) -g2012 -s kva_xprop_tb -o $(SIM)/xprop.vvp tests/xprop/kva_xprop_tb.sv $(SIM)/kva_rvt.v \
+	  $(CELL_MODELS) $(MACRO_MODELS) > $(LOGS)/check_xprop.log 2>&1 || { tail -20 $(LOGS)/check_xprop.log; exit 1; }
+	timeout 1800 $(VVP) -n $(SIM)/xprop.vvp 2>&1 | tee -a $(LOGS)/check_xprop.log | \
+	  grep -E '^(PASS|FAIL|XPROP|[0-9]+ of|[a-z_]+(\[[0-9]+\])? is)'; grep -q '^XPROP PASS' $(LOGS)/check_xprop.log

@@ -276,7 +276,8 @@ foreach inst [$block getInsts] {
 }
 
 # The next link of a chain is the SI pin or scan_out port behind a net,
-# looked up through the buffers and inverters that repair has inserted
+# looked up through the buffers and inverters that repair has inserted and
+# the gate that holds scan_out low outside shift
 proc next_link {net port} {
   set nets [list $net]
   set found {}
@@ -292,7 +293,7 @@ proc next_link {net port} {
       }
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend found $inst
-      } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [string match scan_out_gate_* [$inst getName]]} {
         set output [$inst findITerm Y]
         if {[$output getNet] ne "NULL"} {
           lappend nets [$output getNet]

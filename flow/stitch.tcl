@@ -116,8 +116,12 @@ foreach {source count} [list core_clk $core_chains cfg_clk $cfg_chains] {
 # Connections
 # ============================================================================
 # scan_out is tied low in the RTL. The tie and its buffer are removed once the
-# port is moved to the last flop of its chain.
-set report [open $build/reports/scan_chains.txt w]
+# port is moved to the gate after the last flop of its chain. The gate holds
+# scan_out low in functional mode, since the last flop holds data that no
+# reset clears and the port must not show it.
+set report      [open $build/reports/scan_chains.txt w]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set and_master  [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
 for {set chain_index 0} {$chain_index < [llength $chains]} {incr chain_index} {
   set chain    [lindex $chains $chain_index]
   set previous [port_net "scan_in\[$chain_index\]"]
@@ -128,8 +132,19 @@ for {set chain_index 0} {$chain_index < [llength $chains]} {incr chain_index} {
 
   set port     [$block findBTerm "scan_out\[$chain_index\]"]
   set tied_net [$port getNet]
+  set gate     [odb::dbInst_create $block $and_master "scan_out_gate_$chain_index"]
+  set gated    [odb::dbNet_create $block "scan_out_gated_$chain_index"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $gated
+  set pin_box  [[lindex [$port getBPins] 0] getBBox]
+  set core     [$block getCoreArea]
+  set gate_x   [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - 2 * $dbu)}]
+  set gate_y   [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - 2 * $dbu)}]
+  $gate setLocation $gate_x $gate_y
+  $gate setPlacementStatus PLACED
   $port disconnect
-  $port connect $previous
+  $port connect $gated
   while {$tied_net ne "NULL" && [llength [$tied_net getBTerms]] == 0} {
     set driver ""
     set loads  0

@@ -133,3 +133,17 @@ build   = "openroad -no_init -exit tests/faults/mirror_bank.tcl"
 command = "make check-floorplan"
 says    = "FAIL macro_orientation"
 needs   = ["build/kva/3_floorplan.odb", "build/kva/5_place.odb"]
+
+[[fault]]
+name    = "scan_enable_open"
+build   = "openroad -no_init -exit tests/faults/scan_enable_open.tcl"
+command = "make check-scan"
+says    = "FAIL chain 3"
+needs   = ["build/kva/5_place.odb"]
+
+[[fault]]
+name    = "handshake_no_reset"
+build   = "openroad -no_init -exit tests/faults/handshake_no_reset.tcl"
+command = "make check-xprop"
+says    = "FAIL axi_awready"
+needs   = ["build/kva/5_place.odb"]
