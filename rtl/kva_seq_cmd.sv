@@ -663,7 +663,8 @@ module kva_seq_cmd
   // ==========================================================================
   // Bank returns
   // ==========================================================================
-  // One return mux serves both engines, the release engine first.
+  // One return mux serves both engines. The release engine's take comes from
+  // a register and has the mux first, so a grow return waits a cycle then.
   logic              grow_return_here;
   logic [BANK_W-1:0] return_select;
 

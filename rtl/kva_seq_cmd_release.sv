@@ -55,8 +55,7 @@ module kva_seq_cmd_release
   output logic                        fence_done
 );
 
-  localparam int SLOTS  = 8;
-  localparam int SLOT_W = $clog2(SLOTS);
+  localparam int SLOTS = 8;
 
   // ==========================================================================
   // Next command
@@ -91,9 +90,9 @@ module kva_seq_cmd_release
   // ==========================================================================
   // Word {hi, lo} of the sequence holds blocks hi*64 + e*16 + lo. The words
   // that hold blocks below the length are read and cleared in turn. Each read
-  // owns a slot from its issue, so its return is taken from the bank as soon
-  // as it arrives and the bank is free for the grow channel again. Slots are
-  // walked in issue order, one page per cycle, across command boundaries.
+  // owns a slot from its issue, and its return is taken in the cycle after
+  // it arrives, so the bank is soon free for the grow channel again. Slots
+  // are walked in issue order, one page per cycle, across command boundaries.
   // A slot's pages are released only after the bank has performed its zero
   // write, since a freed page must not stay mapped in the table.
   logic                         run_valid;
@@ -110,6 +109,7 @@ module kva_seq_cmd_release
 
   logic                         out_valid;
   logic [BANK_W-1:0]            out_bank;
+  logic [SLOTS-1:0]             out_slot;
   bank_cmd_t                    out_cmd;
   logic                         transfer;
   logic                         issue;
@@ -118,26 +118,43 @@ module kva_seq_cmd_release
   logic [4:0]                   word_after;
   logic                         more_words;
 
-  logic [SLOTS-1:0][BANK_W-1:0]       slot_bank;
+  // Slot pointers are one-hot, and slot_upper marks the read slot and every
+  // slot above it, which are older than the slots below it.
+  logic [SLOTS-1:0]                   slot_valid;
+  logic [SLOTS-1:0]                   slot_sent;
   logic [SLOTS-1:0]                   slot_filled;
   logic [SLOTS-1:0]                   slot_cleared;
-  logic [SLOTS-1:0]                   slot_done;
+  logic [SLOTS-1:0][BANK_W-1:0]       slot_bank;
   logic [SLOTS-1:0]                   slot_last;
   logic [SLOTS-1:0][3:0]              slot_mask;
   logic [SLOTS-1:0][3:0][PAGE_W-1:0]  slot_pages;
-  logic [SLOT_W-1:0]                  slot_read;
-  logic [SLOT_W-1:0]                  slot_write;
-  logic [SLOT_W:0]                    slot_count;
-  logic [SLOTS-1:0]                   slot_used;
+  logic [SLOTS-1:0]                   slot_read;
+  logic [SLOTS-1:0]                   slot_upper;
+  logic [SLOTS-1:0]                   slot_write;
   logic [SLOTS-1:0]                   slot_ready;
-  logic [SLOTS-1:0]                   slot_take;
-  logic [SLOT_W-1:0]                  take_slot;
+  logic [SLOTS-1:0]                   ready_upper;
+  logic [SLOTS-1:0]                   ready_first;
+  logic [SLOTS-1:0]                   slot_pick;
+  logic [BANK_W-1:0]                  pick_bank;
+  logic [SLOTS-1:0]                   slot_done;
 
+  logic                         take_valid;
+  logic [SLOTS-1:0]             take_slot;
+  logic [BANK_W-1:0]            take_bank;
+
+  logic                         read_ready;
+  logic [3:0]                   read_mask;
+  logic [3:0][PAGE_W-1:0]       read_pages;
+  logic                         read_last;
+
+  logic                         head_valid;
   logic [3:0]                   head_mask;
+  logic [3:0][PAGE_W-1:0]       head_pages;
+  logic                         head_last;
   logic [1:0]                   head_entry;
   logic [3:0]                   head_left;
-  logic                         head_ready;
   logic                         head_done;
+  logic                         head_load;
   logic                         walk_finished;
 
   function automatic logic word_needed(input logic [4:0] word, input logic [7:0] blocks);
@@ -185,7 +202,7 @@ module kva_seq_cmd_release
   end
 
   assign transfer   = out_valid && bank_cmd_ready[out_bank];
-  assign issue      = run_valid && run_issuing && slot_count != (SLOT_W + 1)'(SLOTS) && (!out_valid || transfer);
+  assign issue      = run_valid && run_issuing && (slot_valid & slot_write) == '0 && (!out_valid || transfer);
   assign issue_last = !more_words;
   assign issue_bank = run_word[3:0] ^ run_sequence[3:0];
 
@@ -215,6 +232,7 @@ module kva_seq_cmd_release
   always_ff @(posedge clk) begin
     if (issue) begin
       out_bank      <= issue_bank;
+      out_slot      <= slot_write;
       out_cmd.op    <= BANK_READ_CLEAR;
       out_cmd.word  <= {run_sequence, run_word[4]};
       out_cmd.entry <= 2'd0;
@@ -226,74 +244,66 @@ module kva_seq_cmd_release
   assign bank_cmd_bank  = out_bank;
   assign bank_cmd       = out_cmd;
 
-  // Returns: a slot takes its bank's release return unless an older slot
-  // still waits on the same bank, since a bank returns in order.
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_used
-    logic [SLOT_W-1:0] offset;
-
-    // The offset is held unsigned, since a sized cast of a signed difference
-    // stays signed and would sign-extend offsets 4 to 7 past the count.
-    assign offset          = SLOT_W'(slot) - slot_read;
-    assign slot_used[slot] = {1'b0, offset} < slot_count;
+  // Returns and done pulses
+  // A bank accepts a release command only after the zero write of the one
+  // before it, so at most one sent slot per bank waits for a return or a
+  // done, and a match needs no comparison with older slots.
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_match
+    assign slot_ready[slot] = slot_sent[slot] && !slot_filled[slot] && bank_ret_valid[slot_bank[slot]]
+                           && bank_ret_channel[slot_bank[slot]] == 1'(CH_RELEASE);
+    assign slot_done[slot]  = slot_filled[slot] && !slot_cleared[slot] && bank_done[slot_bank[slot]];
   end
+
+  // Oldest ready slot
+  assign ready_upper = slot_ready & slot_upper;
+  assign ready_first = ready_upper != '0 ? ready_upper : slot_ready;
+  assign slot_pick   = ready_first & (~ready_first + SLOTS'(1));
 
   always_comb begin
-    slot_ready = '0;
-    for (int age = 0; age < SLOTS; age++) begin
-      logic [SLOT_W-1:0] slot;
-      logic              blocked;
-      slot    = slot_read + SLOT_W'(age);
-      blocked = 1'b0;
-      for (int older = 0; older < age; older++) begin
-        logic [SLOT_W-1:0] earlier;
-        earlier = slot_read + SLOT_W'(older);
-        if (!slot_filled[earlier] && slot_bank[earlier] == slot_bank[slot]) begin
-          blocked = 1'b1;
-        end
-      end
-      slot_ready[slot] = slot_used[slot] && !slot_filled[slot] && !blocked
-                      && bank_ret_valid[slot_bank[slot]] && bank_ret_channel[slot_bank[slot]] == 1'(CH_RELEASE);
+    pick_bank = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      pick_bank |= slot_bank[slot] & {BANK_W{slot_pick[slot]}};
     end
   end
 
-  always_comb begin
-    slot_take = '0;
-    take_slot = slot_read;
-    for (int age = SLOTS - 1; age >= 0; age--) begin
-      if (slot_ready[slot_read + SLOT_W'(age)]) begin
-        take_slot = slot_read + SLOT_W'(age);
-      end
-    end
-    if (slot_ready != '0) begin
-      slot_take[take_slot] = 1'b1;
+  // The picked word is taken and written into its slot one cycle later, so
+  // the take crosses to the bank from a register. The slot is marked filled
+  // at the pick, which keeps the still valid return from being picked again.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_valid <= 1'b0;
+      take_slot  <= '0;
+    end else begin
+      take_valid <= slot_ready != '0;
+      take_slot  <= slot_pick;
     end
   end
 
-  assign return_take = slot_ready != '0;
-
-  // A bank reports its zero writes in issue order, so a done belongs to the
-  // oldest slot of that bank still waiting for one.
-  always_comb begin
-    slot_done = '0;
-    for (int age = 0; age < SLOTS; age++) begin
-      logic [SLOT_W-1:0] slot;
-      logic              blocked;
-      slot    = slot_read + SLOT_W'(age);
-      blocked = 1'b0;
-      for (int older = 0; older < age; older++) begin
-        logic [SLOT_W-1:0] earlier;
-        earlier = slot_read + SLOT_W'(older);
-        if (!slot_cleared[earlier] && slot_bank[earlier] == slot_bank[slot]) begin
-          blocked = 1'b1;
-        end
-      end
-      slot_done[slot] = slot_used[slot] && !slot_cleared[slot] && !blocked && bank_done[slot_bank[slot]];
-    end
+  always_ff @(posedge clk) begin
+    take_bank <= pick_bank;
   end
-  assign return_bank = slot_bank[take_slot];
+
+  assign return_take = take_valid;
+  assign return_bank = take_bank;
 
   // Walk of the oldest slot
-  assign head_mask = slot_mask[slot_read];
+  // The oldest slot moves into the head register in the cycle of its done
+  // pulse, or when the head empties, so that the slot is issued again while
+  // its pages are walked.
+  always_comb begin
+    read_ready = 1'b0;
+    read_mask  = '0;
+    read_pages = '0;
+    read_last  = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (slot_read[slot]) begin
+        read_ready |= slot_valid[slot] && slot_filled[slot] && (slot_cleared[slot] || slot_done[slot]);
+        read_mask  |= slot_mask[slot];
+        read_pages |= slot_pages[slot];
+        read_last  |= slot_last[slot];
+      end
+    end
+  end
 
   always_comb begin
     head_entry = 2'd0;
@@ -304,70 +314,108 @@ module kva_seq_cmd_release
     end
   end
 
-  assign head_left     = head_mask & ~(4'b1 << head_entry);
-  assign head_ready    = slot_count != '0 && slot_filled[slot_read] && slot_cleared[slot_read];
-  assign count_request = head_ready && head_mask != '0;
-  assign count_request_page = slot_pages[slot_read][head_entry];
-  assign head_done     = head_ready && (head_mask == '0 || (head_left == '0 && count_grant));
-  assign walk_finished = head_done && slot_last[slot_read];
+  assign head_left          = head_mask & ~(4'b1 << head_entry);
+  assign count_request      = head_valid && head_mask != '0;
+  assign count_request_page = head_pages[head_entry];
+  assign head_done          = head_valid && (head_mask == '0 || (head_left == '0 && count_grant));
+  assign head_load          = read_ready && (!head_valid || head_done);
+  assign walk_finished      = head_done && head_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_read  <= '0;
-      slot_write <= '0;
-      slot_count <= '0;
+      head_valid <= 1'b0;
+    end else if (head_load) begin
+      head_valid <= 1'b1;
+    end else if (head_done) begin
+      head_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_mask  <= read_mask;
+      head_pages <= read_pages;
+      head_last  <= read_last;
+    end else if (count_grant) begin
+      head_mask  <= head_left;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_write <= SLOTS'(1);
+      slot_read  <= SLOTS'(1);
+      slot_upper <= '1;
     end else begin
       if (issue) begin
-        slot_write <= slot_write + SLOT_W'(1);
+        slot_write <= {slot_write[SLOTS-2:0], slot_write[SLOTS-1]};
       end
-      if (head_done) begin
-        slot_read <= slot_read + SLOT_W'(1);
-      end
-      if (issue && !head_done) begin
-        slot_count <= slot_count + (SLOT_W + 1)'(1);
-      end else if (!issue && head_done) begin
-        slot_count <= slot_count - (SLOT_W + 1)'(1);
+      if (head_load) begin
+        slot_read  <= {slot_read[SLOTS-2:0], slot_read[SLOTS-1]};
+        slot_upper <= slot_read[SLOTS-1] ? '1 : {slot_upper[SLOTS-2:0], 1'b0};
       end
     end
   end
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic issue_here;
+
+    assign issue_here = issue && slot_write[slot];
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        slot_filled[slot] <= 1'b0;
-      end else if (issue && slot_write == slot) begin
-        slot_filled[slot] <= 1'b0;
-      end else if (slot_take[slot]) begin
-        slot_filled[slot] <= 1'b1;
+        slot_valid[slot] <= 1'b0;
+      end else if (issue_here) begin
+        slot_valid[slot] <= 1'b1;
+      end else if (head_load && slot_read[slot]) begin
+        slot_valid[slot] <= 1'b0;
       end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        slot_sent[slot]    <= 1'b0;
+        slot_filled[slot]  <= 1'b0;
         slot_cleared[slot] <= 1'b0;
-      end else if (issue && slot_write == slot) begin
+      end else if (issue_here) begin
+        slot_sent[slot]    <= 1'b0;
+        slot_filled[slot]  <= 1'b0;
         slot_cleared[slot] <= 1'b0;
-      end else if (slot_done[slot]) begin
-        slot_cleared[slot] <= 1'b1;
+      end else begin
+        if (transfer && out_slot[slot]) begin
+          slot_sent[slot] <= 1'b1;
+        end
+        if (slot_pick[slot]) begin
+          slot_filled[slot] <= 1'b1;
+        end
+        if (slot_done[slot]) begin
+          slot_cleared[slot] <= 1'b1;
+        end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (issue && slot_write == slot) begin
+      if (issue_here) begin
         slot_bank[slot] <= issue_bank;
         slot_last[slot] <= issue_last;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (slot_take[slot]) begin
+      if (take_slot[slot]) begin
         for (int e = 0; e < 4; e++) begin
           slot_mask[slot][e]  <= return_word[e*16 + 15];
           slot_pages[slot][e] <= return_word[e*16 +: PAGE_W];
         end
-      end else if (count_grant && slot_read == slot) begin
-        slot_mask[slot] <= head_left;
       end
+    end
+  end
+
+  for (genvar first = 0; first < SLOTS; first++) begin : g_bank_owner
+    for (genvar second = first + 1; second < SLOTS; second++) begin : g_other
+      one_command_per_bank: assert property (@(posedge clk) disable iff (!rst_n)
+        !(slot_sent[first] && !slot_cleared[first] && slot_sent[second] && !slot_cleared[second]
+          && slot_bank[first] == slot_bank[second]));
     end
   end
 
