@@ -483,8 +483,13 @@ Release
 
 A release clears the sequence's descriptor when it starts. It then walks the
 table words that hold blocks below ``ceil(L/64)`` with ``BANK_READ_CLEAR`` on
-the release channel, with up to eight reads outstanding. A returned word is
-taken as soon as it arrives, and the pages are walked in issue order. Each valid entry's page is decremented, one page per
+the release channel, with up to eight reads outstanding in one-hot slots. A
+bank accepts a new release read only after the previous one's zero write, so
+a return matches its slot directly. The oldest slot with a returned word is
+picked from registered state, and the word is taken from the bank one cycle
+later. The oldest finished word moves into a head register when its zero
+write is done, and its pages are walked from there in issue order, so the
+slot is reused during the walk. Each valid entry's page is decremented, one page per
 cycle, and a page whose stored count is 0 returns to the free list. After the
 done pulse of the last clear the invalidate is broadcast, and the completion
 is queued one cycle later, when every lane has applied it. A release of a
