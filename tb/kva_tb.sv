@@ -1248,6 +1248,28 @@ module kva_tb;
       sweep(child, 24);
     end
 
+    // Appends while every lane hammers the banks, gathered as each completes
+    begin
+      int ids[$];
+      build(61, 32 * TOKENS_PER_PAGE);
+      hammer_sequence = 61;
+      hammer_blocks   = 32;
+      set_lanes(LANE_HAMMER);
+      for (int index = 0; index < 12; index++) ids.push_back(send(OP_APPEND, 70 + index, 0, (9 + 5 * index) * TOKENS_PER_PAGE - index));
+      foreach (ids[index]) begin
+        wait_done(ids[index], 3000, "append under hammering lanes");
+        for (int block = 0; block < 9 + 5 * index; block++) gather(block % LANE_COUNT, 70 + index, block);
+      end
+      set_lanes(LANE_QUEUE);
+      wait_gathers(3000);
+      for (int index = 0; index < 12; index++) begin
+        sweep(70 + index);
+        void'(send(OP_RELEASE, 70 + index, 0, 0));
+      end
+      void'(send(OP_RELEASE, 61, 0, 0));
+      wait_quiet(3000);
+    end
+
     // Append under gathers of its new blocks
     build(60, 100);
     for (int lane = 0; lane < LANE_COUNT; lane++)
@@ -1425,7 +1447,50 @@ module kva_tb;
     // Parked sequences with each value of every sequence bit
     release_all();
     park_every_bit();
+    park_offsets();
     check_counters("after exhaustion");
+  endtask
+
+  // Commands naming a sequence meet its parking append at every offset, with
+  // no, one and two pages left before the park
+  task automatic park_offsets();
+    int targets[6] = '{1, 4, 45, 88, 125, 2};
+    int id;
+    int probe;
+    int release_id;
+
+    release_all();
+    for (int index = 0; index < 15; index++) void'(send(OP_APPEND, 16 + index, 0, MAX_TOKENS));
+    void'(send(OP_APPEND, 31, 0, 126 * TOKENS_PER_PAGE));
+    void'(send(OP_APPEND, 32, 0, 1));
+    void'(send(OP_APPEND, 33, 0, 1));
+    wait_quiet(8000);
+    expect_register(REG_FREE_COUNT, 0, "pool empty before the offsets");
+
+    for (int spare = 0; spare < 3; spare++) begin
+      for (int offset = 0; offset < 10; offset++) begin
+        int target = targets[(offset + spare) % 6];
+        id = send(OP_APPEND, target, 0, 3 * TOKENS_PER_PAGE);
+        wait_cycles(offset);
+        probe = -1;
+        case (offset % 4)
+          0: probe = send(OP_APPEND, target, 0, 5);
+          1: probe = send(OP_FORK, 120, target, 64);
+          2: probe = send(OP_FORK, target, 121, 64);
+          default: ;
+        endcase
+        release_id = send(OP_RELEASE, target, 0, 0);
+        if (probe >= 0) expect_status(probe, ST_BUSY, $sformatf("command %0d cycles after a parking append to seq %0d", offset, target));
+        expect_status(release_id, ST_OK, $sformatf("release %0d cycles after a parking append to seq %0d", offset, target));
+        expect_status(id, ST_CANCELLED, $sformatf("append to seq %0d with %0d spare pages", target, spare));
+        wait_quiet(500);
+        sweep(target, 4);
+      end
+      check_free_count($sformatf("after parks with %0d spare pages", spare));
+      expect_register(REG_FREE_COUNT, spare, "spare pages back after each cancelled append");
+      if (spare < 2) run_command(OP_RELEASE, 32 + spare, 0, 0, ST_OK, "release of one more spare page");
+    end
+    release_all();
   endtask
 
   // A parked sequence answers BUSY, and each sequence one bit away does not.
@@ -1720,9 +1785,98 @@ module kva_tb;
     // Commands sharing no sequence, back to back
     for (int index = 0; index < 8; index++) ids[index] = send(index % 2 ? OP_RELEASE : OP_APPEND, 30 + index / 2, 0, 200 * (index + 1));
     wait_quiet(3000);
+    same_sequence_behind_engines();
+    completions_side_by_side();
     calm();
     check_free_count("after order");
     check_counters("after order");
+  endtask
+
+  // A command to a sequence waits while that sequence sits in an engine's
+  // next-command register behind a long command, then sees its outcome.
+  task automatic same_sequence_behind_engines();
+    int target = 41;
+    int ids[4];
+
+    // Release in the release engine's next-command register, sent at offsets
+    // over the long release ahead of it
+    for (int trial = 0; trial < 12; trial++) begin
+      int offsets[12] = '{0, 0, 0, 0, 4, 24, 60, 100, 118, 126, 132, 138};
+      int variant = trial % 4;
+      build(40, MAX_TOKENS);
+      build(target, 20 * TOKENS_PER_PAGE + 10);
+      build(42, 3 * TOKENS_PER_PAGE);
+      ids[0] = send(OP_RELEASE, 40, 0, 0);
+      wait_cycles(offsets[trial]);
+      ids[1] = send(OP_RELEASE, target, 0, 0);
+      case (variant)
+        0: ids[2] = send(OP_APPEND, target, 0, 100);
+        1: ids[2] = send(OP_FORK, 43, target, 64);
+        2: ids[2] = send(OP_FORK, target, 42, 130);
+        default: ids[2] = send(OP_APPEND, target, 0, MAX_TOKENS);
+      endcase
+      expect_status(ids[0], ST_OK, "long release ahead");
+      expect_status(ids[1], ST_OK, "release waiting behind a long release");
+      expect_status(ids[2], variant == 1 ? ST_RANGE : ST_OK,
+                    $sformatf("command %0d to seq %0d behind its release", variant, target));
+      if (done_cycle[ids[2]] < done_cycle[ids[1]]) fail("command to a released sequence completed before the release");
+      wait_quiet(2000);
+      if (model.length[target] != (variant == 0 ? 100 : variant == 2 ? 130 : variant == 3 ? MAX_TOKENS : 0))
+        fail($sformatf("model: seq %0d length %0d after variant %0d", target, model.length[target], variant));
+      sweep(target, 128);
+      sweep(43, 4);
+      check_free_count($sformatf("after release and command %0d of one sequence", variant));
+      void'(send(OP_RELEASE, target, 0, 0));
+      void'(send(OP_RELEASE, 42, 0, 0));
+      wait_quiet(2000);
+    end
+
+    // Append in the grow engine's next-command register, at offsets over the
+    // long append ahead of it
+    for (int trial = 0; trial < 9; trial++) begin
+      int offsets[9] = '{0, 0, 0, 3, 30, 90, 120, 128, 134};
+      int variant = trial % 3;
+      build(target, 7 * TOKENS_PER_PAGE + 33);
+      ids[0] = send(OP_APPEND, 44, 0, MAX_TOKENS);
+      wait_cycles(offsets[trial]);
+      case (variant)
+        0: ids[1] = send(OP_APPEND, target, 0, 5 * TOKENS_PER_PAGE + 3);
+        1: ids[1] = send(OP_FORK, 45, target, 7 * TOKENS_PER_PAGE + 33);
+        default: ids[1] = send(OP_RELEASE, 45, 0, 0);
+      endcase
+      ids[2] = send(OP_RELEASE, target, 0, 0);
+      ids[3] = send(variant == 2 ? OP_FORK : OP_APPEND, target, 44, 70);
+      for (int index = 0; index < 4; index++) expect_status(ids[index], ST_OK, $sformatf("grow variant %0d command %0d", variant, index));
+      if ((variant < 2 && done_cycle[ids[1]] > done_cycle[ids[2]]) || done_cycle[ids[2]] > done_cycle[ids[3]])
+        fail("commands of one sequence behind a long append completed out of order");
+      wait_quiet(2000);
+      sweep(target, 128);
+      sweep(45);
+      sweep(44, 3);
+      check_free_count($sformatf("after grow variant %0d", variant));
+      void'(send(OP_RELEASE, 44, 0, 0));
+      void'(send(OP_RELEASE, 45, 0, 0));
+      void'(send(OP_RELEASE, target, 0, 0));
+      wait_quiet(2000);
+      check_free_count("sequences released");
+    end
+  endtask
+
+  // Completions from the check stage meet engine completions in every phase
+  task automatic completions_side_by_side();
+    for (int gap = 0; gap < 4; gap++) begin
+      for (int index = 0; index < 16; index++) begin
+        void'(send(OP_APPEND, 50 + index % 6, 0, 1 + 9 * index));
+        for (int bad = 0; bad < gap; bad++) void'(send(bad % 2 ? 6 : OP_APPEND, 56 + bad, 0, 0));
+        void'(send(OP_RELEASE, 60 + index % 3, 0, 0));
+        if (gap == 3) void'(send(OP_FORK, 63, 50, 0));
+      end
+      cpl_ready_percent = gap == 2 ? 40 : 100;
+      wait_quiet(4000);
+      cpl_ready_percent = 100;
+      for (int sequence_id = 50; sequence_id < 56; sequence_id++) sweep(sequence_id);
+      check_free_count($sformatf("after check-stage completions with gap %0d", gap));
+    end
   endtask
 
   // ==========================================================================
@@ -1753,8 +1907,10 @@ module kva_tb;
 
     run_command(OP_APPEND, 8, 0, 32 * TOKENS_PER_PAGE, ST_OK, "append of 32 blocks for the caches");
     wait_quiet(500);
-    for (int round = 0; round < 5; round++) begin
+    for (int round = 0; round < 7; round++) begin
       int entries = round == 1 ? CACHE_ENTRIES - 1 : round == 2 ? CACHE_ENTRIES - 2 : CACHE_ENTRIES;
+      // Rounds 5 and 6 fill from misses that lost arbitration to the other lanes
+      bit conflict = round >= 5;
       read_register(REG_CACHE_HITS, hits_before);
       // Rounds 3 and 4 fill while releases of another sequence invalidate it
       churn_on = round >= 3;
@@ -1765,10 +1921,13 @@ module kva_tb;
             void'(send(model.length[9] == 0 ? OP_APPEND : OP_RELEASE, 9, 0, 1 + round));
         end
         begin
+          if (round == 6) set_rsp_ready(40);
           for (int index = 0; index < entries; index++) begin
-            for (int lane = 0; lane < LANE_COUNT; lane++) gather(lane, 8, first_block + (index + lane) % entries);
+            for (int lane = 0; lane < LANE_COUNT; lane++)
+              gather(lane, 8, first_block + (conflict ? index : (index + lane) % entries));
             wait_gathers(200);
           end
+          set_rsp_ready(100);
           churn_on = 0;
         end
       join
