@@ -50,7 +50,7 @@ $(BUILD)/3_floorplan.key: $(BUILD)/2_scan.odb flow/floorplan.tcl flow/macros.tcl
 	$(HASH)
 $(BUILD)/4_pdn.key: $(BUILD)/3_floorplan.odb flow/pdn.tcl $(CONFIG) FORCE
 	$(HASH)
-$(BUILD)/5_place.key: $(BUILD)/4_pdn.odb flow/place.tcl flow/stitch.tcl flow/report.tcl flow/picture.py $(SDC) $(CONFIG) FORCE
+$(BUILD)/5_place.key: $(BUILD)/4_pdn.odb flow/place.tcl flow/spares.tcl flow/stitch.tcl flow/report.tcl flow/picture.py $(SDC) $(CONFIG) FORCE
 	$(HASH)
 
 FORCE:
@@ -135,3 +135,14 @@ check-xprop:
 	  $(CELL_MODELS) $(MACRO_MODELS) > $(LOGS)/check_xprop.log 2>&1 || { tail -20 $(LOGS)/check_xprop.log; exit 1; }
 	timeout 1800 $(VVP) -n $(SIM)/xprop.vvp 2>&1 | tee -a $(LOGS)/check_xprop.log | \
 	  grep -E '^(PASS|FAIL|XPROP|[0-9]+ of|[a-z_]+(\[[0-9]+\])? is)'; grep -q '^XPROP PASS' $(LOGS)/check_xprop.log
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+# Reads the placed database as it stands and writes the spare-cell map
+.PHONY: check-spares
+
+check-spares:
+	@mkdir -p $(LOGS)
+	$(RUN_OR) flow/check_spares.tcl 2>&1 | tee $(LOGS)/check_spares.log | grep -E '^(PASS|FAIL|ERROR|CHECK|spare map)'; \
+	  grep -q '^CHECK PASS' $(LOGS)/check_spares.log

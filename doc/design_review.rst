@@ -143,9 +143,8 @@ margin.
      - A cluster column in every macro channel at most 32 um apart, a 24 um
        grid elsewhere, distance measured Manhattan, and a script that reports
        the worst row site.
-     - Spare coverage script on the placed design. Not covered yet,
-       because spare cells are placed in a later stage and the script is not
-       written.
+     - ``make check-spares`` on the placed design (area share, worst row
+       site, clock leaves), run r06.
    * - R13
      - Hold buffers on about 2,200 macro inputs, scan hold repair, taps and
        the clock tree add 15,000 to 20,000 instances after synthesis, while
@@ -194,9 +193,9 @@ margin.
      - Spare flops are connected only to leaves with no clock gate between
        them and the clock pin, checked on the routed A0 database by the
        spare-cell script.
-     - Spare-cell script on the routed A0 database. Not covered yet, because
-       spare cells are placed in a later stage and the script is not
-       written.
+     - ``make check-spares`` traces every spare flop's clock to the clock
+       port through buffers and inverters only, on the placed database (run
+       r06). The check on the routed database waits for routing.
    * - S5
      - Counters clocked by cfg_clk sample core events at half rate, so an
        append of 8 blocks, allocating in 8 consecutive core cycles, adds 4

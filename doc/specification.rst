@@ -991,14 +991,19 @@ worst point is 16 um along the column and 9 um across an inner channel, and
 in the grid it is 12 um in each direction.
 
 A cluster holds scan flops and a mix of two-input gates, inverters, AOI and
-OAI cells, with inputs tied through tie cells on M2 and above. Its flops are
-connected to the nearest core_clk leaf (cfg_clk near the configuration unit)
-and stitched into the chains. A spare flop is connected only to a leaf with no
-clock gate between it and the clock pin, so that the respin can use it as
-ungated state such as the A1 sticky bit. Clusters are placed more densely
-around the allocator and the configuration read path. A script checks the
-coverage and the clock rule on the routed A0 database, and the spare-cell map
-is a hand-off view.
+OAI cells, in groups of one SDFHx1 flop, NAND2, NOR2, INV, AOI21 and OAI21,
+with inputs tied through one tie cell a cluster. Its flops take core_clk, or
+cfg_clk where configuration flops are the majority nearby, straight from the
+clock net before the tree is built, and are stitched into the chains. A spare
+flop is connected only to a leaf with no clock gate between it and the clock
+pin, so that the respin can use it as ungated state such as the A1 sticky
+bit. The gates and ties are marked dont_touch after they are connected to
+the supplies, since the supply connection skips dont_touch cells. Clusters
+that cover corners are added where the sampled worst point exceeds 23.5 um.
+The clusters are not yet denser around the allocator and the configuration
+read path. ``make check-spares`` checks the area share, the worst row site
+and the clock rule on the placed database and writes the spare-cell map, the
+hand-off view.
 
 Revision A1
 ===========
@@ -1144,9 +1149,10 @@ scan shift simulation through every chain, a four-state simulation in which
 no control output is unknown after reset, the floorplan check (utilization,
 aspect, keep-outs, pin sides and order, macro orientation, chains, routing
 layers), the SLVT share, spare area, coverage and clock rule, skew and
-insertion delay, and the A1 layout XOR. At this revision none of these
-scripts has been run, and the spare-cell script and the A1 XOR are not
-written yet.
+insertion delay, and the A1 layout XOR. The scan shift, four-state,
+floorplan and spare scripts run on the placed database in CI. The skew and
+insertion-delay figures wait for the clock trees, and the A1 XOR for the
+respin.
 
 Sign-off
 ========

@@ -27,6 +27,9 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # ============================================================================
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
+# Spare flops are placed ahead of the stitch, so that they join the chains
+source flow/spares.tcl
+
 source flow/stitch.tcl
 
 # Synthesis leaves one tie cell of each kind for the whole block. Each load

@@ -147,3 +147,10 @@ build   = "openroad -no_init -exit tests/faults/handshake_no_reset.tcl"
 command = "make check-xprop"
 says    = "FAIL axi_awready"
 needs   = ["build/kva/5_place.odb"]
+
+[[fault]]
+name    = "spare_channel_gap"
+build   = "openroad -no_init -exit tests/faults/spare_channel_gap.tcl"
+command = "make check-spares"
+says    = "FAIL coverage"
+needs   = ["build/kva/5_place.odb"]
