@@ -252,7 +252,8 @@ Offset   Name              Access  Reset        Content
 0x020    TRANSLATIONS      RO      0            Gather responses sent
 0x024    CACHE_HITS        RO      0            Gather responses served by a lane cache
 0x028    FAULTS            RO      0            Gather responses with fault set
-0x02C    NEW_SEQUENCES     RO      0            Pages given to sequences of length 0
+0x02C    NEW_SEQUENCES     RO      0            Pages given to sequences of length 0, a
+                                                resumed append counting while still empty
 0x030    PAGE_ALLOCATIONS  RO      0            Pages taken from the pool
 0x034    PAGE_RELEASES     RO      0            Pages returned to the pool
 0x038    COPIES            RO      0            Copy commands sent
