@@ -25,36 +25,36 @@ same link's valid. Every output is driven from a register.
 The ports are listed in the following table. Lane n of a lane-indexed port
 uses bit n of the 1-bit vectors and bits ``[n*W +: W]`` of the data vectors.
 
-==========================  =====  =========  ========  ===========================================
-Port                        Dir    Width      Clock     Function
-==========================  =====  =========  ========  ===========================================
-``core_clk``                in     1                    Core clock, 800 MHz
-``cfg_clk``                 in     1                    Configuration clock, 400 MHz, edge-aligned
-``core_rst_n``              in     1          async     Core-domain reset, active low
-``cfg_rst_n``               in     1          async     Configuration-domain reset, active low
-``gather_req_valid``        in     8          core_clk  Gather request valid, per lane
-``gather_req_ready``        out    8          core_clk  Gather request ready, per lane
-``gather_req_data``         in     8 x 22     core_clk  Gather request, per lane
-``gather_rsp_valid``        out    8          core_clk  Gather response valid, per lane
-``gather_rsp_ready``        in     8          core_clk  Gather response ready, per lane
-``gather_rsp_data``         out    8 x 20     core_clk  Gather response, per lane
-``seq_cmd_valid``           in     1          core_clk  Sequence command valid
-``seq_cmd_ready``           out    1          core_clk  Sequence command ready
-``seq_cmd_data``            in     40         core_clk  Sequence command
-``seq_cpl_valid``           out    1          core_clk  Completion valid
-``seq_cpl_ready``           in     1          core_clk  Completion ready
-``seq_cpl_data``            out    16         core_clk  Completion
-``copy_valid``              out    1          core_clk  Copy command valid
-``copy_ready``              in     1          core_clk  Copy command ready
-``copy_data``               out    24         core_clk  Copy command
-``axi_aw*``, ``axi_w*``     in/out            cfg_clk   AXI4-Lite write address, data, response
+==========================  ======  =========  ========  ===========================================
+Port                        Dir     Width      Clock     Function
+==========================  ======  =========  ========  ===========================================
+``core_clk``                in      1                    Core clock, 800 MHz
+``cfg_clk``                 in      1                    Configuration clock, 400 MHz, edge-aligned
+``core_rst_n``              in      1          async     Core-domain reset, active low
+``cfg_rst_n``               in      1          async     Configuration-domain reset, active low
+``gather_req_valid``        in      8          core_clk  Gather request valid, per lane
+``gather_req_ready``        out     8          core_clk  Gather request ready, per lane
+``gather_req_data``         in      8 x 22     core_clk  Gather request, per lane
+``gather_rsp_valid``        out     8          core_clk  Gather response valid, per lane
+``gather_rsp_ready``        in      8          core_clk  Gather response ready, per lane
+``gather_rsp_data``         out     8 x 20     core_clk  Gather response, per lane
+``seq_cmd_valid``           in      1          core_clk  Sequence command valid
+``seq_cmd_ready``           out     1          core_clk  Sequence command ready
+``seq_cmd_data``            in      40         core_clk  Sequence command
+``seq_cpl_valid``           out     1          core_clk  Completion valid
+``seq_cpl_ready``           in      1          core_clk  Completion ready
+``seq_cpl_data``            out     16         core_clk  Completion
+``copy_valid``              out     1          core_clk  Copy command valid
+``copy_ready``              in      1          core_clk  Copy command ready
+``copy_data``               out     24         core_clk  Copy command
+``axi_aw*``, ``axi_w*``     in/out             cfg_clk   AXI4-Lite write address, data, response
 ``axi_b*``
-``axi_ar*``, ``axi_r*``     in/out            cfg_clk   AXI4-Lite read address and data
-``scan_en``                 in     1                    Scan shift enable
-``test_mode``               in     1                    Test mode, holds resets released
-``scan_in``                 in     9                    Scan chain inputs (8 core_clk, 1 cfg_clk)
-``scan_out``                out    9                    Scan chain outputs
-==========================  =====  =========  ========  ===========================================
+``axi_ar*``, ``axi_r*``     in/out             cfg_clk   AXI4-Lite read address and data
+``scan_en``                 in      1                    Scan shift enable
+``test_mode``               in      1                    Test mode, holds resets released
+``scan_in``                 in      9                    Scan chain inputs (8 core_clk, 1 cfg_clk)
+``scan_out``                out     9                    Scan chain outputs
+==========================  ======  =========  ========  ===========================================
 
 The AXI4-Lite port has a 12-bit address and 32-bit data. Its signals are
 ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[11:0]``, ``axi_wvalid``,
@@ -69,33 +69,33 @@ Fields
 
 The fields of each data port are given below, most significant first.
 
-===================  ======  ==============================================================
-Field                Bits    Meaning
-===================  ======  ==============================================================
+====================  ======  ==============================================================
+Field                 Bits    Meaning
+====================  ======  ==============================================================
 **Gather request**
-sequence             21:15   Sequence number, 0 to 127
-block                14:8    Logical block within the sequence, 0 to 127
-tag                  7:0     Returned unchanged in the response
+sequence              21:15   Sequence number, 0 to 127
+block                 14:8    Logical block within the sequence, 0 to 127
+tag                   7:0     Returned unchanged in the response
 **Gather response**
-tag                  19:12   Tag of the request
-fault                11      1 when the block has no valid page
-page                 10:0    Physical page, 0 when fault is 1
+tag                   19:12   Tag of the request
+fault                 11      1 when the block has no valid page
+page                  10:0    Physical page, 0 when fault is 1
 **Sequence command**
-opcode               39:37   1 append, 2 fork, 3 release; other values are refused
-sequence             36:30   Sequence acted on (the child of a fork)
-parent               29:23   Parent of a fork; ignored otherwise
-tokens               22:9    Tokens to append, or tokens the child takes from the parent
-tag                  8:1     Returned unchanged in the completion
-fence                0       Orders the command against every other command
+opcode                39:37   1 append, 2 fork, 3 release; other values are refused
+sequence              36:30   Sequence acted on (the child of a fork)
+parent                29:23   Parent of a fork; ignored otherwise
+tokens                22:9    Tokens to append, or tokens the child takes from the parent
+tag                   8:1     Returned unchanged in the completion
+fence                 0       Orders the command against every other command
 **Completion**
-tag                  15:8    Tag of the command
-status               7:5     Outcome, see the status table
-free level           4:0     Free pages divided by 64, held at 31 when higher
+tag                   15:8    Tag of the command
+status                7:5     Outcome, see the status table
+free level            4:0     Free pages divided by 64, held at 31 when higher
 **Copy command**
-source               23:13   Page to copy from
-destination          12:2    Page to copy to
-quarters             1:0     16-token quarters of the page to copy, minus one
-===================  ======  ==============================================================
+source                23:13   Page to copy from
+destination           12:2    Page to copy to
+quarters              1:0     16-token quarters of the page to copy, minus one
+====================  ======  ==============================================================
 
 Gather translation
 ==================

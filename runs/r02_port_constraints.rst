@@ -1,6 +1,6 @@
-==============================================
+================================================
 Run r02: port constraints against early sign-off
-==============================================
+================================================
 
 The first build through ``make flow-ci`` passed the flow's own checks and
 was then read by ``signoff run signoff/kva.toml --early

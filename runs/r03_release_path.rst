@@ -1,6 +1,6 @@
-===================================================
+======================================================
 Run r03: release engine path and tie nets at placement
-===================================================
+======================================================
 
 The RTL of the work tree on top of 7d4e616, with the release engine being
 rewritten, was taken through ``make flow-ci``. The flow's checks passed
