@@ -1907,10 +1907,12 @@ module kva_tb;
 
     run_command(OP_APPEND, 8, 0, 32 * TOKENS_PER_PAGE, ST_OK, "append of 32 blocks for the caches");
     wait_quiet(500);
-    for (int round = 0; round < 7; round++) begin
+    for (int round = 0; round < 8; round++) begin
       int entries = round == 1 ? CACHE_ENTRIES - 1 : round == 2 ? CACHE_ENTRIES - 2 : CACHE_ENTRIES;
-      // Rounds 5 and 6 fill from misses that lost arbitration to the other lanes
+      // Rounds 5 to 7 fill from misses that lost arbitration to the other lanes
       bit conflict = round >= 5;
+      // Round 7 sends them back to back, so each miss waits in lookup behind a lost round
+      bit back_to_back = round == 7;
       read_register(REG_CACHE_HITS, hits_before);
       // Rounds 3 and 4 fill while releases of another sequence invalidate it
       churn_on = round >= 3;
@@ -1925,8 +1927,9 @@ module kva_tb;
           for (int index = 0; index < entries; index++) begin
             for (int lane = 0; lane < LANE_COUNT; lane++)
               gather(lane, 8, first_block + (conflict ? index : (index + lane) % entries));
-            wait_gathers(200);
+            if (!back_to_back) wait_gathers(200);
           end
+          wait_gathers(200);
           set_rsp_ready(100);
           churn_on = 0;
         end

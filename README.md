@@ -40,12 +40,11 @@ The targets against the measured results are given in the following table.
 | Static IR drop per rail | <= 3% | not run | |
 | Signal layers / supply layers | M2-M7 / M8-M9 | settings held by `make check-floorplan`, no routing yet | r06 |
 | Spare cells | 2-3% of cell area, 25 um | 2.43%, worst row site 22.6 um | r06, `make check-spares` |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 25 of 30 (not met) / 18 of 20 | `signoff run --only mutants` |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | `signoff run --only mutants` |
 
-Every miss is listed with its reason in `signoff/pending`. Three stand
+Every miss is listed with its reason in `signoff/pending`. Two stand
 open. The instance count is above the requirement's figure with
-`CACHE_ENTRIES` at its lowest value. The mutant bar over all modules is
-missed by one. The locked limits give a planned size of 96,000 cells, twice
+`CACHE_ENTRIES` at its lowest value. The locked limits give a planned size of 96,000 cells, twice
 the requirement's 48,000 instances, and the project's own count holds the
 design to the requirement. The RTL is not frozen.
 
