@@ -46,7 +46,11 @@ Every miss is listed with its reason in `signoff/pending`. Two stand
 open. The instance count is above the requirement's figure with
 `CACHE_ENTRIES` at its lowest value. The locked limits give a planned size of 96,000 cells, twice
 the requirement's 48,000 instances, and the project's own count holds the
-design to the requirement. The RTL is not frozen.
+design to the requirement. The RTL is not frozen. Six drawn mutants still
+survive the bench: a stale page bit in an invalid table entry and an
+inverted free-list write clock, both thought unobservable at the ports but
+not proved so, and four in the grow engine's write buffer, parked vector,
+park flag and completion grant, which need directed tests.
 
 The bank merges a written table entry under constant selects. The shorter
 variable part-select form is netlisted by Yosys as a read from a negative
