@@ -98,3 +98,18 @@ set place_density      0.60
 set dont_use_place {
   *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*
 }
+
+# ============================================================================
+# Clock tree synthesis and repair
+# ============================================================================
+# The HB delay cells, which the placement list bars with the other half-size
+# cells, are freed for hold repair. One of them replaces two or three buffers
+# on a macro input, whose hold constraint is 50 ps.
+set hold_delay_cells     {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set clock_root_buffer    BUFx24_ASAP7_75t_L
+set clock_buffers        {BUFx12_ASAP7_75t_L}
+set clock_balance_buffer BUFx4_ASAP7_75t_L
+set clock_balance_step_ps 20
+set macro_clock_names    {clk rclk wclk}
+set setup_margin_ps      10
+set hold_margin_ps       5

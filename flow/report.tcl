@@ -3,20 +3,24 @@
 # ----------------------------------------------------------------------------
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+if {![info exists report_stage]} {
+  set report_stage place
+}
 
 # ============================================================================
-# Timing at SS
+# Timing
 # ============================================================================
-# Ideal clocks, func mode, with scan flops, clock gates, derates and
-# uncertainty as the SDC sets them
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/place_setup_paths.txt
-report_checks -path_delay max -group_path_count 300 -endpoint_path_count 1 -format end -digits 1 > $reports/place_setup_ends.txt
-report_tns -digits 1 > $reports/place_summary.txt
-report_wns -digits 1 >> $reports/place_summary.txt
-report_worst_slack -max -digits 1 >> $reports/place_summary.txt
-report_worst_slack -min -digits 1 >> $reports/place_summary.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
-check_setup -verbose > $reports/place_check_setup.txt
+# Func mode with scan flops, clock gates, derates and uncertainty as the SDC
+# sets them, on ideal clocks before the tree and propagated after it
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/${report_stage}_setup_paths.txt
+report_checks -path_delay max -group_path_count 300 -endpoint_path_count 1 -format end -digits 1 > $reports/${report_stage}_setup_ends.txt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/${report_stage}_hold_paths.txt
+report_tns -digits 1 > $reports/${report_stage}_summary.txt
+report_wns -digits 1 >> $reports/${report_stage}_summary.txt
+report_worst_slack -max -digits 1 >> $reports/${report_stage}_summary.txt
+report_worst_slack -min -digits 1 >> $reports/${report_stage}_summary.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${report_stage}_electrical.txt
+check_setup -verbose > $reports/${report_stage}_check_setup.txt
 
 # Worst slack and endpoints within 100 ps, grouped by the units at both ends
 proc unit_of {pin} {
@@ -47,7 +51,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endp
     dict set worst $key [lreplace [dict get $worst $key] 3 3 [expr {[lindex [dict get $worst $key] 3] + 1}]]
   }
 }
-set channel [open $reports/place_units.txt w]
+set channel [open $reports/${report_stage}_units.txt w]
 puts $channel [format "%-22s %9s %9s  %s" "start -> end" "wns (ps)" "< 100 ps" "worst path"]
 foreach {key entry} [lsort -real -index {1 0} -stride 2 $worst] {
   lassign $entry slack start end count
@@ -66,8 +70,8 @@ foreach {item option} {
   unclocked_registers     -no_clock
   combinational_loops     -loops
 } {
-  check_setup $option > $reports/place_check_$item.txt
-  if {[file size $reports/place_check_$item.txt] > 0} {
+  check_setup $option > $reports/${report_stage}_check_$item.txt
+  if {[file size $reports/${report_stage}_check_$item.txt] > 0} {
     lappend failures $item
   }
 }
@@ -89,7 +93,7 @@ foreach net {VDD VSS} {
   }
 }
 
-set channel [open $reports/place_ci.txt w]
+set channel [open $reports/${report_stage}_ci.txt w]
 foreach failure $failures {
   puts $channel "FAIL $failure"
 }
@@ -121,25 +125,28 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-set channel [open $reports/place_size.txt w]
+set channel [open $reports/${report_stage}_size.txt w]
 puts $channel [format "standard cells   %d" $cells]
 puts $channel [format "macros           %d" $macros]
 puts $channel [format "cell area        %.1f um2" $area]
 puts $channel [format "slvt share       %.1f %%" [expr {100.0 * $slvt / $cells}]]
 puts $channel [format "core             %.2f x %.2f um" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
 close $channel
-report_design_area >> $reports/place_size.txt
+report_design_area >> $reports/${report_stage}_size.txt
 
 # ============================================================================
 # Congestion
 # ============================================================================
-set_global_routing_layer_adjustment [join $signal_layers -] 0.25
-global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt -verbose
+# A routed stage has its own global route, so only placed stages get one here
+if {$report_stage in {place cts}} {
+  set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+  global_route -allow_congestion -congestion_report_file $reports/${report_stage}_congestion.rpt -verbose
+}
 
 # ============================================================================
 # Picture
 # ============================================================================
-set channel [open $reports/place_boxes.txt w]
+set channel [open $reports/${report_stage}_boxes.txt w]
 set die [$block getDieArea]
 puts $channel "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 foreach inst [$block getInsts] {
@@ -160,5 +167,5 @@ foreach bterm [$block getBTerms] {
   }
 }
 close $channel
-exec klayout -zz -r flow/picture.py -rd boxes=$reports/place_boxes.txt \
+exec klayout -zz -r flow/picture.py -rd boxes=$reports/${report_stage}_boxes.txt \
   -rd png=$reports/place.png -rd width=900 -rd height=660

@@ -67,7 +67,8 @@ foreach inst [$block getInsts] {
     error "stitch: [$inst getName] is clocked from '$source'"
   }
   lassign [$inst getLocation] x y
-  dict lappend domains $source [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set leaf [[[$inst findITerm CLK] getNet] getName]
+  dict lappend domains $source [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $leaf]
 }
 
 # ============================================================================
@@ -76,6 +77,11 @@ foreach inst [$block getInsts] {
 # A domain is cut into vertical stripes of equal flop count, one a chain. Each
 # chain runs down the west half of its stripe and back up the east half in
 # bands of 10 um, so it starts and ends near the north edge.
+#
+# Flops behind one clock gate then follow each other, in the order of the
+# gate's first flop. A gated branch arrives up to 120 ps apart from the free
+# tree at the fast corner, and each shift path between the two needed about
+# three hold cells (1,876 of 2,092 SI hold chains in the first tree).
 set band 10.0
 
 proc stripe_order {flops} {
@@ -88,16 +94,25 @@ proc stripe_order {flops} {
   foreach half [list $west $east] direction {-1 1} {
     set keyed {}
     foreach flop $half {
-      lassign $flop inst x y
+      lassign $flop inst x y leaf
       set row [expr {int(floor($direction * $y / $band))}]
       set across [expr {$row % 2 ? -$x : $x}]
-      lappend keyed [list $row $across $inst]
+      lappend keyed [list $row $across $inst $leaf]
     }
     foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-      lappend ordered [lindex $entry 2]
+      lappend ordered [lrange $entry 2 3]
     }
   }
-  return $ordered
+
+  set rank [dict create]
+  foreach entry $ordered {
+    lassign $entry inst leaf
+    if {![dict exists $rank $leaf]} {
+      dict set rank $leaf [dict size $rank]
+    }
+  }
+  set grouped [lsort -integer -index 0 [lmap entry $ordered { list [dict get $rank [lindex $entry 1]] [lindex $entry 0] }]]
+  return [lmap entry $grouped { lindex $entry 1 }]
 }
 
 set chains {}

@@ -1,0 +1,207 @@
+# ----------------------------------------------------------------------------
+# cts.tcl  Clock trees, macro clocks and timing repair
+# ----------------------------------------------------------------------------
+source flow/config.tcl
+set build   $::env(BUILD_DIR)
+set reports $build/reports
+
+read_db $build/5_place.odb
+
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_sdc flow/constraints/kva_func.sdc
+source $platform_dir/setRC.tcl
+
+# The platform's clock wire estimate is M2-like, about 2.5 times the
+# resistance of the M5 and M6 wires that the tree is routed on
+set_wire_rc -clock -layer M5
+
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+set_thread_count $::env(THREADS)
+set_dont_use $dont_use_place
+unset_dont_use [get_lib_cells [lmap cell $hold_delay_cells { string cat */ $cell }]]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# ============================================================================
+# Macro clock pins off the tree
+# ============================================================================
+# The tree builder puts the 23 macros on a tree of their own, which clocks
+# them apart from the registers that feed and read them. Their clock pins are
+# taken off the net here and hung on register leaves once the tree is built.
+set block [ord::get_db_block]
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in $macro_clock_names} {
+      lappend macro_clock_pins $iterm [[$iterm getNet] getName]
+      $iterm disconnect
+    }
+  }
+}
+puts "macro clock pins taken off: [expr {[llength $macro_clock_pins] / 2}]"
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+clock_tree_synthesis \
+  -root_buf         $clock_root_buffer \
+  -buf_list         $clock_buffers \
+  -sink_clustering_enable \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+
+set_propagated_clock [all_clocks]
+
+# ============================================================================
+# Macro clock pins on register leaves
+# ============================================================================
+# Each macro clock pin joins the ungated leaf net whose driver is nearest to
+# it, so the macro is clocked with the registers around it.
+proc ungated_leaves {port} {
+  set leaves {}
+  set front [list [[ord::get_db_block] findNet $port]]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    set feeds_register 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match {BUF*} [$master getName]] && [[$iterm getMTerm] getName] eq "A"} {
+        foreach out [[$iterm getInst] getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend front [$out getNet]
+          }
+        }
+      } elseif {[$master isSequential] && ![string match {ICG*} [$master getName]]} {
+        set feeds_register 1
+      }
+    }
+    if {$feeds_register} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc net_driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  return {}
+}
+
+set core_leaves {}
+foreach net [ungated_leaves core_clk] {
+  set location [net_driver_location $net]
+  if {[llength $location]} {
+    lappend core_leaves [list $net {*}$location]
+  }
+}
+puts "ungated core_clk leaves: [llength $core_leaves]"
+
+foreach {iterm old_net} $macro_clock_pins {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best {}
+  set best_distance 1e12
+  foreach leaf $core_leaves {
+    lassign $leaf net x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "%-45s %-5s on %-30s %6.1f um" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# ============================================================================
+# Timing after the tree
+# ============================================================================
+# The SDC is read again with the tree in place, so port delays count from the
+# registers' mean clock arrival at each corner.
+set ::clock_tree_built 1
+read_sdc flow/constraints/kva_func.sdc
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+
+# ============================================================================
+# cfg_clk balanced to core_clk
+# ============================================================================
+# The configuration tree is far smaller than the core tree, so it arrives
+# early. Buffers at its root bring its mean arrival to within half a buffer
+# of core_clk's at the slow corner, so paths between the clocks see no skew.
+proc arrival_gap {} {
+  expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival cfg_clk slow]}
+}
+
+set cfg_root [[[$block findBTerm cfg_clk] getNet] getName]
+set dbu [$block getDbUnitsPerMicron]
+set cfg_port [[$block findBTerm cfg_clk] getBBox]
+set cfg_location [list [expr {[$cfg_port xCenter] / double($dbu)}] [expr {[$cfg_port yMin] / double($dbu) - 3.0}]]
+set added 0
+while {[arrival_gap] > $clock_balance_step_ps / 2.0 && $added < 20} {
+  insert_buffer -buffer_cell $clock_balance_buffer -net $cfg_root -location $cfg_location \
+    -buffer_name cfg_clk_balance_$added -net_name cfg_clk_balance_net
+  incr added
+  estimate_parasitics -placement
+}
+puts [format "cfg_clk balance buffers: %d, core_clk minus cfg_clk at slow: %.1f ps" $added [arrival_gap]]
+
+detailed_placement
+estimate_parasitics -placement
+
+# The mean arrival moved, so the port delays are set again
+read_sdc flow/constraints/kva_func.sdc
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+
+# ============================================================================
+# Timing repair at both corners
+# ============================================================================
+report_worst_slack -max
+report_worst_slack -min
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+repair_timing -hold  -hold_margin  $hold_margin_ps  -max_buffer_percent 40
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+write_db $build/6_cts.odb
+
+# ============================================================================
+# Reports
+# ============================================================================
+read_sdc flow/constraints/kva_func.sdc
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+set report_stage cts
+source flow/report.tcl
