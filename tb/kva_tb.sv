@@ -35,6 +35,7 @@ module kva_tb;
   localparam int LANE_WORKLOAD = 1;
   localparam int LANE_RANDOM   = 2;
   localparam int LANE_HAMMER   = 3;
+  localparam int LANE_BANKS    = 4;
 
   localparam int WRITE_TOGETHER = 0;
   localparam int WRITE_AW_FIRST = 1;
@@ -178,6 +179,9 @@ module kva_tb;
   int      workload_blocks;
   int      hammer_sequence;
   int      hammer_blocks;
+  int      bank_hold_sequence;
+  int      bank_hold_first;
+  int      bank_hold_count;
 
   // Commands
   bit [39:0] command_queue[$];
@@ -425,6 +429,13 @@ module kva_tb;
             end
             LANE_HAMMER: begin
               lane_hold[lane]    = make_gather(lane, hammer_sequence, int'((cycle + 4*lane) % hammer_blocks));
+              lane_holding[lane] = 1;
+            end
+            // Faults of an empty sequence, which reach the bank every time
+            LANE_BANKS: begin
+              int bank = (bank_hold_first + lane % bank_hold_count) % 16;
+              lane_hold[lane]    = make_gather(lane, bank_hold_sequence,
+                                               (bank ^ (bank_hold_sequence % 16)) + 16 * int'(cycle % 8));
               lane_holding[lane] = 1;
             end
             default: ;
@@ -1173,6 +1184,8 @@ module kva_tb;
     note($sformatf("lane pairs on four banks: %0.3f translations per cycle, worst latency %0d cycles",
                    real'(translations_seen - responses) / real'(cycle - start), latency_worst));
 
+    writes_behind_held_banks();
+
     // Conflicts while commands use the banks
     lane_valid_percent = 100;
     random_sequences   = 8;
@@ -1183,6 +1196,71 @@ module kva_tb;
     wait_quiet(20000);
     check_free_count("after conflicts");
     check_counters("after conflicts");
+  endtask
+
+  // Lanes keep some banks busy while the grow engine's write buffer fills. A
+  // copy-on-write and a long fork follow two long appends, and a release of
+  // another sequence runs beside them, so that they meet a full buffer and
+  // the release engine at the count port. In the rounds with eight held banks
+  // the second append ends on one of them (its last block, 90 or 91 of seq
+  // 101, is in bank 15 or 14).
+  task automatic writes_behind_held_banks();
+    int ids[6];
+    int parent_tokens;
+    int shared_tokens;
+
+    bank_hold_sequence = 99;
+    for (int round = 0; round < 16; round++) begin
+      bank_hold_count = (round % 4 == 3) ? 8 : 2;
+      bank_hold_first = (round % 4 == 3) ? 8 + round / 4 : (5 * round) % 16;
+      parent_tokens   = 100 * TOKENS_PER_PAGE + 10 + round;
+      shared_tokens   = 3 * TOKENS_PER_PAGE + 20 + round;
+      build(104, (40 + 4 * round) * TOKENS_PER_PAGE);
+      build(105, shared_tokens);
+      build(107, parent_tokens);
+      run_command(OP_FORK, 106, 105, shared_tokens, ST_OK, "fork 105->106");
+      set_lanes(LANE_BANKS);
+      wait_cycles(20);
+      ids[0] = send(OP_APPEND, 100, 0, parent_tokens);
+      ids[1] = send(OP_APPEND, 101, 0, 90 * TOKENS_PER_PAGE + 7 * round + 1);
+      ids[2] = send(OP_APPEND, round % 2 ? 106 : 105, 0, 5);
+      ids[3] = send(OP_FORK, 102, 107, parent_tokens);
+      wait_done(ids[2], 3000, "copy-on-write append behind held banks");
+      ids[4] = send(OP_RELEASE, 104, 0, 0);
+      ids[5] = send(OP_APPEND, 103, 0, (120 - 2 * round) * TOKENS_PER_PAGE);
+      foreach (ids[index]) expect_status(ids[index], ST_OK, $sformatf("command %0d behind held banks, round %0d", index, round));
+      set_lanes(LANE_QUEUE);
+      wait_gathers(2000);
+      for (int sequence_id = 100; sequence_id < 108; sequence_id++) sweep(sequence_id);
+      for (int sequence_id = 100; sequence_id < 108; sequence_id++)
+        if (sequence_id != 104) void'(send(OP_RELEASE, sequence_id, 0, 0));
+      wait_quiet(3000);
+    end
+    check_free_count("after writes behind held banks");
+    buffer_end_states();
+  endtask
+
+  // Two appends of 128 blocks stream behind two held banks, so that the
+  // buffer stays full and then drains from another state for each pair of
+  // banks. An entry left behind in the buffer hangs the second append.
+  task automatic buffer_end_states();
+    int ids[3];
+
+    bank_hold_count = 2;
+    for (int pair = 0; pair < 16; pair++) begin
+      bank_hold_first = pair;
+      set_lanes(LANE_BANKS);
+      wait_cycles(20);
+      ids[0] = send(OP_APPEND, 110, 0, MAX_TOKENS);
+      ids[1] = send(OP_APPEND, 111, 0, MAX_TOKENS);
+      ids[2] = send(OP_APPEND, 112, 0, 1);
+      foreach (ids[index]) expect_status(ids[index], ST_OK, $sformatf("append %0d behind held banks %0d and %0d", index, pair, (pair + 1) % 16));
+      set_lanes(LANE_QUEUE);
+      sweep(110);
+      sweep(111);
+      for (int sequence_id = 110; sequence_id < 113; sequence_id++) void'(send(OP_RELEASE, sequence_id, 0, 0));
+      wait_quiet(3000);
+    end
   endtask
 
   // ==========================================================================
@@ -1448,7 +1526,100 @@ module kva_tb;
     release_all();
     park_every_bit();
     park_offsets();
+    cow_parks();
+    park_each_sequence();
     check_counters("after exhaustion");
+  endtask
+
+  // Appends to empty sequences from first_sequence on take every free page
+  task automatic fill_pool(int first_sequence);
+    int free_pages;
+    int sequence_id = first_sequence;
+    wait_quiet(8000);
+    free_pages = model.free_count();
+    while (free_pages > 0) begin
+      int pages = free_pages > BLOCKS ? BLOCKS : free_pages;
+      void'(send(OP_APPEND, sequence_id++, 0, pages * TOKENS_PER_PAGE));
+      free_pages -= pages;
+    end
+    wait_quiet(8000);
+    expect_register(REG_FREE_COUNT, 0, "pool empty");
+  endtask
+
+  // A copy-on-write append that finds no page for the copy parks before the
+  // copy command, resumes with the copy, and is cancelled by a release
+  task automatic cow_parks();
+    int     id;
+    longint copies_before;
+
+    release_all();
+    build(10, 3 * TOKENS_PER_PAGE + 20);
+    run_command(OP_FORK, 11, 10, 3 * TOKENS_PER_PAGE + 20, ST_OK, "fork 10->11");
+    fill_pool(16);
+    write_register(REG_STATUS, 32'h4);
+    copies_before = copies_seen;
+    id = send(OP_APPEND, 11, 0, 10);
+    expect_parked(id, "copy-on-write append on an empty pool");
+    if (copies_seen != copies_before) fail("copy command sent with no page for its destination");
+    expect_register(REG_STATUS, 32'h7, "exhausted after a copy-on-write append parked");
+    expect_register(REG_REFUSALS, model.refusals, "REFUSALS after a copy-on-write append parked");
+    run_command(OP_APPEND, 11, 0, 5, ST_BUSY, "append to a sequence parked before its copy");
+    run_command(OP_FORK, 12, 11, 64, ST_BUSY, "fork from a sequence parked before its copy");
+    sweep(11);
+    run_command(OP_RELEASE, 31, 0, 0, ST_OK, "release of a filler");
+    expect_status(id, ST_OK, "copy-on-write append resumed");
+    if (copies_seen != copies_before + 1) fail("resumed copy-on-write append sent no copy command");
+    if (copy_source_seen != model.page_of(10, 3))
+      fail($sformatf("copy source %0d, expected page %0d of seq 10 block 3", copy_source_seen, model.page_of(10, 3)));
+    sweep(10);
+    sweep(11);
+
+    run_command(OP_FORK, 12, 11, 3 * TOKENS_PER_PAGE + 30, ST_OK, "fork 11->12");
+    fill_pool(31);
+    id = send(OP_APPEND, 12, 0, 40);
+    expect_parked(id, "second copy-on-write append on an empty pool");
+    run_command(OP_RELEASE, 12, 0, 0, ST_OK, "release of a sequence parked before its copy");
+    if (done_status[id] != ST_CANCELLED)
+      fail($sformatf("parked copy-on-write append completed %s, expected CANCELLED", status_name(done_status[id])));
+    sweep(11);
+    release_all();
+  endtask
+
+  // Every sequence parks in turn. It answers BUSY, its seven one-bit
+  // neighbours answer RANGE to an empty append, and after the release it
+  // answers RANGE again.
+  task automatic park_each_sequence();
+    for (int phase = 0; phase < 2; phase++) begin
+      int fillers = phase == 0 ? 112 : 0;
+      for (int index = 0; index < 16; index++) void'(send(OP_APPEND, fillers + index, 0, MAX_TOKENS));
+      wait_quiet(8000);
+      expect_register(REG_FREE_COUNT, 0, "pool empty before parking each sequence");
+      for (int target = phase * 112; target < (phase == 0 ? 112 : 128); target++) park_and_probe(target);
+      for (int index = 0; index < 16; index++) void'(send(OP_RELEASE, fillers + index, 0, 0));
+      wait_quiet(8000);
+    end
+    expect_register(REG_REFUSALS, model.refusals, "REFUSALS after parking each sequence");
+  endtask
+
+  task automatic park_and_probe(int target);
+    int id;
+    int probe;
+    int release_id;
+    int neighbours[7];
+
+    id    = send(OP_APPEND, target, 0, TOKENS_PER_PAGE);
+    probe = send(OP_APPEND, target, 0, 0);
+    expect_status(probe, ST_BUSY, $sformatf("empty append to parked seq %0d", target));
+    for (int bit_index = 0; bit_index < 7; bit_index++)
+      neighbours[bit_index] = send(OP_APPEND, target ^ (1 << bit_index), 0, 0);
+    foreach (neighbours[bit_index])
+      expect_status(neighbours[bit_index], ST_RANGE,
+                    $sformatf("empty append to seq %0d beside parked seq %0d", target ^ (1 << bit_index), target));
+    release_id = send(OP_RELEASE, target, 0, 0);
+    probe      = send(OP_APPEND, target, 0, 0);
+    expect_status(release_id, ST_OK, $sformatf("release of parked seq %0d", target));
+    expect_status(id, ST_CANCELLED, $sformatf("append parked on seq %0d", target));
+    expect_status(probe, ST_RANGE, $sformatf("empty append to seq %0d after its release", target));
   endtask
 
   // Commands naming a sequence meet its parking append at every offset, with
@@ -1787,6 +1958,7 @@ module kva_tb;
     wait_quiet(3000);
     same_sequence_behind_engines();
     completions_side_by_side();
+    completions_held();
     calm();
     check_free_count("after order");
     check_counters("after order");
@@ -1876,6 +2048,58 @@ module kva_tb;
       cpl_ready_percent = 100;
       for (int sequence_id = 50; sequence_id < 56; sequence_id++) sweep(sequence_id);
       check_free_count($sformatf("after check-stage completions with gap %0d", gap));
+    end
+  endtask
+
+  // The completion queue is held full until results of two or three sources
+  // wait together, after each source in turn was the last one served. Source
+  // 0 is the check stage, 1 the grow engine and 2 the release engine, and
+  // bit n of waiting stands for source n.
+  task automatic completions_held();
+    for (int last = 0; last < 3; last++) begin
+      for (int waiting = 3; waiting < 8; waiting++) begin
+        int ids[$];
+        int statuses[$];
+        if (waiting == 4) continue;
+        cpl_ready_percent = 0;
+        for (int index = 0; index < 5; index++) begin
+          case (last)
+            0: begin
+              ids.push_back(send(OP_APPEND, 90, 0, 0));
+              statuses.push_back(ST_RANGE);
+            end
+            1: begin
+              ids.push_back(send(OP_APPEND, 70 + index, 0, 1));
+              statuses.push_back(ST_OK);
+            end
+            default: begin
+              ids.push_back(send(OP_RELEASE, 75 + index, 0, 0));
+              statuses.push_back(ST_OK);
+            end
+          endcase
+        end
+        wait_cycles(60);
+        if (waiting[1]) begin
+          ids.push_back(send(OP_APPEND, 80, 0, 3 * TOKENS_PER_PAGE));
+          statuses.push_back(ST_OK);
+        end
+        if (waiting[2]) begin
+          ids.push_back(send(OP_RELEASE, 81, 0, 0));
+          statuses.push_back(ST_OK);
+        end
+        if (waiting[0]) begin
+          ids.push_back(send(7, 82, 0, 0));
+          statuses.push_back(ST_OPCODE);
+        end
+        wait_cycles(100);
+        cpl_ready_percent = 100;
+        foreach (ids[index])
+          expect_status(ids[index], statuses[index],
+                        $sformatf("command %0d after a full completion queue (last source %0d, waiting %03b)", index, last, waiting[2:0]));
+        for (int sequence_id = 70; sequence_id < 75; sequence_id++) void'(send(OP_RELEASE, sequence_id, 0, 0));
+        void'(send(OP_RELEASE, 80, 0, 0));
+        wait_quiet(2000);
+      end
     end
   endtask
 
@@ -2357,6 +2581,9 @@ module kva_tb;
     workload_blocks    = 32;
     hammer_sequence    = 0;
     hammer_blocks      = 32;
+    bank_hold_sequence = 127;
+    bank_hold_first    = 0;
+    bank_hold_count    = 1;
     pool_guard         = 1200;
     copy_cycle         = 0;
     copy_source_seen   = 0;

@@ -68,7 +68,7 @@ under `$FLOW_HOME`. `make model` also needs the Debian package `rumur`.
 
 The test command, which CI runs on every landing, is
 
-    signoff run signoff/kva.toml --only lock,design,bench,mutants
+    signoff run signoff/kva.toml --only lock,design,bench,coverage,mutants
 
 The build is driven by make. Each stage writes its own database under
 `build/kva` and is redone only when the content of its inputs changes.
