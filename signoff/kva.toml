@@ -7,8 +7,8 @@ patience = 4
 
 [files]
 synth = "build/kva/1_synth.v"
-odb   = "build/kva/6_final.odb"
-gds   = "build/kva/6_final.gds"
+odb   = "build/kva/8_final.odb"
+gds   = "build/kva/8_final.gds"
 
 # ============================================================================
 # Modes
@@ -119,6 +119,89 @@ load_ff = 10
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# ============================================================================
+# Mutants
+# ============================================================================
+# Two drawn mutants survive the bench and are held to be unobservable at the
+# ports, for the reasons below.
+#
+# A bank's merge_write stuck at 1 for one bit of the write data makes a
+# read-clear, and the clear after reset, write that bit of the word register
+# instead of 0. The bit is a page bit of an entry whose valid bit is written
+# 0, and the page of an invalid entry is never used. A lane forces it to 0 in
+# the response and never caches it, the release walk decrements only entries
+# with the valid bit set, a fork copies only parent blocks below the parent's
+# length, which are valid, and every entry write replaces all 16 bits.
+#
+# A free-list macro whose write clock is inverted writes on the falling edge
+# what it would write on the next rising edge, because its write inputs come
+# from core_clk flops and do not change within the cycle. Only a read of the
+# same word at that rising edge returns other data (the new word instead of
+# the old). The allocator reads only the head word or the next one, and a
+# push into either is forwarded into the read-ahead entry with the same page
+# in the same slot, so the entry holds the same pages in both cases. The
+# writes of the initialization end before the first refill read.
+
+# ============================================================================
+# Supply bumps
+# ============================================================================
+# The block is fed from bump pads over its M9 straps, 40 um apart on each
+# rail, VSS pads half a pitch north of the VDD pads. Each 16 um pad is three
+# feed points along the strap under it.
+[power]
+sources.VDD = [
+  ["M9", 32.16, 14.0], ["M9", 32.16, 20.0], ["M9", 32.16, 26.0],
+  ["M9", 32.16, 54.0], ["M9", 32.16, 60.0], ["M9", 32.16, 66.0],
+  ["M9", 32.16, 94.0], ["M9", 32.16, 100.0], ["M9", 32.16, 106.0],
+  ["M9", 32.16, 134.0], ["M9", 32.16, 140.0], ["M9", 32.16, 146.0],
+  ["M9", 72.16, 14.0], ["M9", 72.16, 20.0], ["M9", 72.16, 26.0],
+  ["M9", 72.16, 54.0], ["M9", 72.16, 60.0], ["M9", 72.16, 66.0],
+  ["M9", 72.16, 94.0], ["M9", 72.16, 100.0], ["M9", 72.16, 106.0],
+  ["M9", 72.16, 134.0], ["M9", 72.16, 140.0], ["M9", 72.16, 146.0],
+  ["M9", 112.16, 14.0], ["M9", 112.16, 20.0], ["M9", 112.16, 26.0],
+  ["M9", 112.16, 54.0], ["M9", 112.16, 60.0], ["M9", 112.16, 66.0],
+  ["M9", 112.16, 94.0], ["M9", 112.16, 100.0], ["M9", 112.16, 106.0],
+  ["M9", 112.16, 134.0], ["M9", 112.16, 140.0], ["M9", 112.16, 146.0],
+  ["M9", 152.16, 14.0], ["M9", 152.16, 20.0], ["M9", 152.16, 26.0],
+  ["M9", 152.16, 54.0], ["M9", 152.16, 60.0], ["M9", 152.16, 66.0],
+  ["M9", 152.16, 94.0], ["M9", 152.16, 100.0], ["M9", 152.16, 106.0],
+  ["M9", 152.16, 134.0], ["M9", 152.16, 140.0], ["M9", 152.16, 146.0],
+  ["M9", 192.16, 14.0], ["M9", 192.16, 20.0], ["M9", 192.16, 26.0],
+  ["M9", 192.16, 54.0], ["M9", 192.16, 60.0], ["M9", 192.16, 66.0],
+  ["M9", 192.16, 94.0], ["M9", 192.16, 100.0], ["M9", 192.16, 106.0],
+  ["M9", 192.16, 134.0], ["M9", 192.16, 140.0], ["M9", 192.16, 146.0],
+  ["M9", 232.16, 14.0], ["M9", 232.16, 20.0], ["M9", 232.16, 26.0],
+  ["M9", 232.16, 54.0], ["M9", 232.16, 60.0], ["M9", 232.16, 66.0],
+  ["M9", 232.16, 94.0], ["M9", 232.16, 100.0], ["M9", 232.16, 106.0],
+  ["M9", 232.16, 134.0], ["M9", 232.16, 140.0], ["M9", 232.16, 146.0],
+]
+sources.VSS = [
+  ["M9", 12.16, 34.0], ["M9", 12.16, 40.0], ["M9", 12.16, 46.0],
+  ["M9", 12.16, 74.0], ["M9", 12.16, 80.0], ["M9", 12.16, 86.0],
+  ["M9", 12.16, 114.0], ["M9", 12.16, 120.0], ["M9", 12.16, 126.0],
+  ["M9", 12.16, 154.0], ["M9", 12.16, 160.0], ["M9", 12.16, 166.0],
+  ["M9", 52.16, 34.0], ["M9", 52.16, 40.0], ["M9", 52.16, 46.0],
+  ["M9", 52.16, 74.0], ["M9", 52.16, 80.0], ["M9", 52.16, 86.0],
+  ["M9", 52.16, 114.0], ["M9", 52.16, 120.0], ["M9", 52.16, 126.0],
+  ["M9", 52.16, 154.0], ["M9", 52.16, 160.0], ["M9", 52.16, 166.0],
+  ["M9", 92.16, 34.0], ["M9", 92.16, 40.0], ["M9", 92.16, 46.0],
+  ["M9", 92.16, 74.0], ["M9", 92.16, 80.0], ["M9", 92.16, 86.0],
+  ["M9", 92.16, 114.0], ["M9", 92.16, 120.0], ["M9", 92.16, 126.0],
+  ["M9", 92.16, 154.0], ["M9", 92.16, 160.0], ["M9", 92.16, 166.0],
+  ["M9", 132.16, 34.0], ["M9", 132.16, 40.0], ["M9", 132.16, 46.0],
+  ["M9", 132.16, 74.0], ["M9", 132.16, 80.0], ["M9", 132.16, 86.0],
+  ["M9", 132.16, 114.0], ["M9", 132.16, 120.0], ["M9", 132.16, 126.0],
+  ["M9", 132.16, 154.0], ["M9", 132.16, 160.0], ["M9", 132.16, 166.0],
+  ["M9", 172.16, 34.0], ["M9", 172.16, 40.0], ["M9", 172.16, 46.0],
+  ["M9", 172.16, 74.0], ["M9", 172.16, 80.0], ["M9", 172.16, 86.0],
+  ["M9", 172.16, 114.0], ["M9", 172.16, 120.0], ["M9", 172.16, 126.0],
+  ["M9", 172.16, 154.0], ["M9", 172.16, 160.0], ["M9", 172.16, 166.0],
+  ["M9", 212.16, 34.0], ["M9", 212.16, 40.0], ["M9", 212.16, 46.0],
+  ["M9", 212.16, 74.0], ["M9", 212.16, 80.0], ["M9", 212.16, 86.0],
+  ["M9", 212.16, 114.0], ["M9", 212.16, 120.0], ["M9", 212.16, 126.0],
+  ["M9", 212.16, 154.0], ["M9", 212.16, 160.0], ["M9", 212.16, 166.0],
+]
 
 # ============================================================================
 # Faults
