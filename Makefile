@@ -22,13 +22,17 @@ SDC     := flow/constraints/kva_func.sdc flow/constraints/kva_shift.sdc /opt/sig
 LOGS    := $(BUILD)/logs
 RUN_OR  := timeout 7200 $(OPENROAD) -no_init -exit
 
-.PHONY: synth scan floorplan pdn place flow-ci check-floorplan clean FORCE
+.PHONY: synth scan floorplan pdn place cts groute route final flow-ci check-floorplan clean FORCE
 
 synth:     $(BUILD)/1_synth.v
 scan:      $(BUILD)/2_scan.odb
 floorplan: $(BUILD)/3_floorplan.odb
 pdn:       $(BUILD)/4_pdn.odb
 place:     $(BUILD)/5_place.odb
+cts:       $(BUILD)/6_cts.odb
+groute:    $(BUILD)/7_1_groute.odb
+route:     $(BUILD)/7_2_route.odb
+final:     $(BUILD)/8_final.odb
 
 # ============================================================================
 # Content keys
@@ -52,6 +56,14 @@ $(BUILD)/4_pdn.key: $(BUILD)/3_floorplan.odb flow/pdn.tcl $(CONFIG) FORCE
 	$(HASH)
 $(BUILD)/5_place.key: $(BUILD)/4_pdn.odb flow/place.tcl flow/spares.tcl flow/stitch.tcl flow/report.tcl flow/picture.py $(SDC) $(CONFIG) FORCE
 	$(HASH)
+$(BUILD)/6_cts.key: $(BUILD)/5_place.odb flow/cts.tcl flow/report.tcl flow/picture.py $(SDC) $(CONFIG) FORCE
+	$(HASH)
+$(BUILD)/7_1_groute.key: $(BUILD)/6_cts.odb flow/groute.tcl flow/report.tcl flow/picture.py $(SDC) $(CONFIG) FORCE
+	$(HASH)
+$(BUILD)/7_2_route.key: $(BUILD)/7_1_groute.odb flow/route.tcl $(SDC) $(CONFIG) FORCE
+	$(HASH)
+$(BUILD)/8_final.key: $(BUILD)/7_2_route.odb flow/final.tcl flow/report.tcl flow/picture.py $(SDC) $(CONFIG) FORCE
+	$(HASH)
 
 FORCE:
 
@@ -73,6 +85,19 @@ $(BUILD)/4_pdn.odb: $(BUILD)/4_pdn.key
 $(BUILD)/5_place.odb: $(BUILD)/5_place.key
 	$(RUN_OR) flow/place.tcl > $(LOGS)/5_place.log 2>&1 || { tail -20 $(LOGS)/5_place.log; exit 1; }
 
+$(BUILD)/6_cts.odb: $(BUILD)/6_cts.key
+	$(RUN_OR) flow/cts.tcl > $(LOGS)/6_cts.log 2>&1 || { tail -20 $(LOGS)/6_cts.log; exit 1; }
+
+$(BUILD)/7_1_groute.odb: $(BUILD)/7_1_groute.key
+	$(RUN_OR) flow/groute.tcl > $(LOGS)/7_1_groute.log 2>&1 || { tail -20 $(LOGS)/7_1_groute.log; exit 1; }
+
+# Detailed routing is the longest stage, about an hour at eight threads
+$(BUILD)/7_2_route.odb: $(BUILD)/7_2_route.key
+	timeout 14400 $(OPENROAD) -no_init -exit flow/route.tcl > $(LOGS)/7_2_route.log 2>&1 || { tail -20 $(LOGS)/7_2_route.log; exit 1; }
+
+$(BUILD)/8_final.odb: $(BUILD)/8_final.key
+	$(RUN_OR) flow/final.tcl > $(LOGS)/8_final.log 2>&1 || { tail -20 $(LOGS)/8_final.log; exit 1; }
+
 # ============================================================================
 # Checks
 # ============================================================================
@@ -92,6 +117,27 @@ flow-ci: place
 
 clean:
 	rm -rf $(BUILD)
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# Rebuilds whatever changed up to the GDS and the views, then runs the
+# sign-off command on every check and the project's own checks on the final
+# database. Every check runs whatever the others gave, and the target fails
+# if any of them failed. The verdict is the last line of signoff.log.
+OWN_CHECKS := check-floorplan check-final check-spares check-scan check-xprop
+
+.PHONY: signoff
+signoff: final gds views
+	@mkdir -p $(LOGS)
+	@status=0; \
+	  signoff run signoff/kva.toml > $(LOGS)/signoff.log 2>&1 || status=1; \
+	  tail -1 $(LOGS)/signoff.log; \
+	  for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check DB=$(BUILD)/8_final.odb > $(LOGS)/signoff_$$check.log 2>&1 \
+	      && echo "$$check: PASS" || { echo "$$check: FAIL"; status=1; }; \
+	  done; \
+	  exit $$status
 
 # ============================================================================
 # Scan shift and four-state reset simulation
