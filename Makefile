@@ -22,7 +22,7 @@ SDC     := flow/constraints/kva_func.sdc flow/constraints/kva_shift.sdc /opt/sig
 LOGS    := $(BUILD)/logs
 RUN_OR  := timeout 7200 $(OPENROAD) -no_init -exit
 
-.PHONY: synth scan floorplan pdn place cts groute route final flow-ci check-floorplan clean FORCE
+.PHONY: synth scan floorplan pdn place cts groute route eco final flow-ci check-floorplan clean FORCE
 
 synth:     $(BUILD)/1_synth.v
 scan:      $(BUILD)/2_scan.odb
@@ -32,6 +32,7 @@ place:     $(BUILD)/5_place.odb
 cts:       $(BUILD)/6_cts.odb
 groute:    $(BUILD)/7_1_groute.odb
 route:     $(BUILD)/7_2_route.odb
+eco:       $(BUILD)/7_3_eco.odb
 final:     $(BUILD)/8_final.odb
 
 # ============================================================================
@@ -62,7 +63,9 @@ $(BUILD)/7_1_groute.key: $(BUILD)/6_cts.odb flow/groute.tcl flow/report.tcl flow
 	$(HASH)
 $(BUILD)/7_2_route.key: $(BUILD)/7_1_groute.odb flow/route.tcl $(SDC) $(CONFIG) FORCE
 	$(HASH)
-$(BUILD)/8_final.key: $(BUILD)/7_2_route.odb flow/final.tcl flow/report.tcl flow/picture.py $(SDC) $(CONFIG) FORCE
+$(BUILD)/7_3_eco.key: $(BUILD)/7_2_route.odb flow/eco.tcl $(SDC) $(CONFIG) FORCE
+	$(HASH)
+$(BUILD)/8_final.key: $(BUILD)/7_3_eco.odb flow/final.tcl flow/report.tcl flow/picture.py $(SDC) $(CONFIG) FORCE
 	$(HASH)
 
 FORCE:
@@ -94,6 +97,10 @@ $(BUILD)/7_1_groute.odb: $(BUILD)/7_1_groute.key
 # Detailed routing is the longest stage, about an hour at eight threads
 $(BUILD)/7_2_route.odb: $(BUILD)/7_2_route.key
 	timeout 14400 $(OPENROAD) -no_init -exit flow/route.tcl > $(LOGS)/7_2_route.log 2>&1 || { tail -20 $(LOGS)/7_2_route.log; exit 1; }
+
+# Repair on extracted parasitics, then an incremental route of what changed
+$(BUILD)/7_3_eco.odb: $(BUILD)/7_3_eco.key
+	timeout 14400 $(OPENROAD) -no_init -exit flow/eco.tcl > $(LOGS)/7_3_eco.log 2>&1 || { tail -20 $(LOGS)/7_3_eco.log; exit 1; }
 
 $(BUILD)/8_final.odb: $(BUILD)/8_final.key
 	$(RUN_OR) flow/final.tcl > $(LOGS)/8_final.log 2>&1 || { tail -20 $(LOGS)/8_final.log; exit 1; }
@@ -192,3 +199,69 @@ check-spares:
 	@mkdir -p $(LOGS)
 	$(RUN_OR) flow/check_spares.tcl 2>&1 | tee $(LOGS)/check_spares.log | grep -E '^(PASS|FAIL|ERROR|CHECK|spare map)'; \
 	  grep -q '^CHECK PASS' $(LOGS)/check_spares.log
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# Each view reads the final database and is redone when its key changes. The
+# kit has no layout for either macro, so both stay empty cells in the GDS.
+# The platform's layer map is the one inside its technology file.
+KLAYOUT     ?= klayout
+VIEWS       := $(BUILD)/views
+CELL_GDS    := $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+STREAM      := $(FLOW_HOME)/util/def2stream.py
+GDS_EMPTY   := fakeram_256x64|fakeregfile_128x64
+CORNERS     := slow fast
+MODES       := func shift
+VIEW_INPUTS := $(BUILD)/8_final.odb flow/views.tcl $(CONFIG)
+SPEF_VIEWS  := $(foreach corner,$(CORNERS),$(VIEWS)/kva_$(corner).spef)
+LIB_VIEWS   := $(foreach corner,$(CORNERS),$(VIEWS)/kva_$(corner).lib)
+SDC_VIEWS   := $(foreach mode,$(MODES),$(VIEWS)/kva_$(mode).sdc)
+
+.PHONY: gds views
+
+gds:   $(BUILD)/8_final.gds
+views: $(VIEWS)/kva.v $(VIEWS)/kva.lef $(SPEF_VIEWS) $(LIB_VIEWS) $(SDC_VIEWS)
+
+$(VIEWS):
+	mkdir -p $@
+
+# Keys
+$(BUILD)/8_final.gds.key: KEY_EXTRA = $(CELL_GDS) $(STREAM) '$(GDS_EMPTY)'
+$(BUILD)/8_final.gds.key: $(BUILD)/8_final.odb flow/gds.tcl flow/gds.py $(CONFIG) FORCE
+	$(HASH)
+$(VIEWS)/kva.v.key $(VIEWS)/kva.lef.key: $(VIEW_INPUTS) FORCE | $(VIEWS)
+	$(HASH)
+$(addsuffix .key,$(SPEF_VIEWS)): $(VIEW_INPUTS) FORCE | $(VIEWS)
+	$(HASH)
+$(addsuffix .key,$(LIB_VIEWS)): $(VIEWS)/kva_%.lib.key: $(VIEWS)/kva_%.spef $(VIEW_INPUTS) flow/constraints/kva_func.sdc /opt/signoff/sdc.tcl FORCE
+	$(HASH)
+$(addsuffix .key,$(SDC_VIEWS)): $(VIEWS)/kva_%.sdc.key: $(SPEF_VIEWS) $(VIEW_INPUTS) flow/constraints/kva_%.sdc /opt/signoff/sdc.tcl FORCE
+	$(HASH)
+
+# The macro list is anchored, so that any other cell without a layout fails
+# the merge
+$(BUILD)/8_final.gds: $(BUILD)/8_final.gds.key
+	$(RUN_OR) flow/gds.tcl > $(LOGS)/8_gds.log 2>&1 || { tail -20 $(LOGS)/8_gds.log; exit 1; }
+	GDS_ALLOW_EMPTY='^($(GDS_EMPTY))$$' timeout 3600 $(KLAYOUT) -zz -rd design_name=kva \
+	  -rd in_def=$(BUILD)/gds/kva.def -rd in_files='$(CELL_GDS)' -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(BUILD)/gds/kva.lyt -rd out_file=$(BUILD)/gds/kva.gds \
+	  -r $(STREAM) >> $(LOGS)/8_gds.log 2>&1 || { tail -20 $(LOGS)/8_gds.log; exit 1; }
+	$(PYTHON_EXE) flow/gds.py $(BUILD)/gds/kva.gds $(BUILD)/gds/kva.def '$(GDS_EMPTY)' > $(BUILD)/reports/gds_check.txt 2>&1 || \
+	  { cat $(BUILD)/reports/gds_check.txt; exit 1; }
+	mv $(BUILD)/gds/kva.gds $@
+
+$(VIEWS)/kva.v: $(VIEWS)/kva.v.key
+	VIEW=netlist $(RUN_OR) flow/views.tcl > $(LOGS)/views_netlist.log 2>&1 || { tail -20 $(LOGS)/views_netlist.log; exit 1; }
+
+$(VIEWS)/kva.lef: $(VIEWS)/kva.lef.key
+	VIEW=lef $(RUN_OR) flow/views.tcl > $(LOGS)/views_lef.log 2>&1 || { tail -20 $(LOGS)/views_lef.log; exit 1; }
+
+$(SPEF_VIEWS): $(VIEWS)/kva_%.spef: $(VIEWS)/kva_%.spef.key
+	VIEW=spef CORNER=$* $(RUN_OR) flow/views.tcl > $(LOGS)/views_spef_$*.log 2>&1 || { tail -20 $(LOGS)/views_spef_$*.log; exit 1; }
+
+$(LIB_VIEWS): $(VIEWS)/kva_%.lib: $(VIEWS)/kva_%.lib.key
+	VIEW=lib CORNER=$* $(RUN_OR) flow/views.tcl > $(LOGS)/views_lib_$*.log 2>&1 || { tail -20 $(LOGS)/views_lib_$*.log; exit 1; }
+
+$(SDC_VIEWS): $(VIEWS)/kva_%.sdc: $(VIEWS)/kva_%.sdc.key
+	VIEW=sdc MODE=$* $(RUN_OR) flow/views.tcl > $(LOGS)/views_sdc_$*.log 2>&1 || { tail -20 $(LOGS)/views_sdc_$*.log; exit 1; }

@@ -911,10 +911,22 @@ central, and the scan ports over its east half. Pins are on M5.
 Clock trees
 -----------
 
-The core_clk tree is rooted at its north pin and routed on M5, and the macro
-clock pins are hung on the register tree after it is built. The skew at
-registers on port paths is at most 30 ps. The cfg_clk tree is delayed at its
-root to match the insertion delay of core_clk.
+Both trees are rooted at their north pins, built from a BUFx24 root buffer
+and BUFx12 buffers, and routed on M4 to M7. They are estimated with M5 wire
+parasitics while they are built. Each clock gate starts a branch of its
+own, and the tree builder balances the gated branches against the free
+tree.
+
+The 30 macro clock pins are taken off the net while the tree is built, so
+that the tree builder does not give the macros a tree of their own. Each
+pin is then joined to the ungated core_clk leaf net whose driver is nearest
+to it, which clocks a macro with the registers around it.
+
+The cfg_clk tree is much smaller than core_clk's. Buffers at its root
+delay it until the mean arrival at its registers is within 10 ps of
+core_clk's at SS, so paths between the two clocks see no systematic skew.
+The skew at registers on port paths is held to the sign-off limit, and the
+skew and insertion delay of each clock are measured on the final database.
 
 Power grid
 ==========
@@ -1161,8 +1173,17 @@ The levels are ``kva`` (A0) and ``kva_a1``, each with its own sign-off
 configuration. Both take the same locked limits: clocks, uncertainty, port
 budgets, cell count, IR drop, routing layers, macro power and the workload
 goals. The design is flat, so a flat timing run across a hierarchy has nothing
-to compare and is not made. Neither level has been through sign-off yet, and
-the RTL is not frozen, so the outline figures above remain planned.
+to compare and is not made.
+
+RTL freeze
+----------
+
+The A0 RTL is frozen as it stands at commit 1d84359, the last change under
+``rtl/``. The bench meets the coverage bars of 90% of lines and of branches
+on it, and coverage runs in CI from the freeze on. After the freeze an RTL
+change needs a reason from a report, a review finding or a failing test, and
+its commit names that reason. Revision A1 changes the frozen RTL only through
+its patch.
 
 Instance count
 --------------

@@ -12,10 +12,35 @@ proc snap {value origin pitch} {
   return [expr {$origin + ceil(($value - $origin) / $pitch - 1e-6) * $pitch}]
 }
 
+# The macro pins are 24 nm squares on M4, and the router reaches one only
+# along an M4 track through its centre (DRT-0419 on every bank pin, and
+# DRT-0255 on the most crowded, in the first detailed route). Each macro is
+# lowered by less than one track pitch to put its pins on the tracks.
+set m4_tracks   [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_tracks getGridPatternY 0] track_origin track_count track_step
+
+proc pin_offset {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M4"} {
+          return [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+    }
+  }
+  error "macros: [$master getName] has no signal pin on M4"
+}
+
 proc place_block {inst x y orient} {
-  global dbu
+  global dbu track_origin track_step
+  set y_dbu [expr {round($y * $dbu)}]
+  set y_dbu [expr {$y_dbu - ($y_dbu + [pin_offset [$inst getMaster]] - $track_origin) % $track_step}]
   $inst setOrient $orient
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setLocation [expr {round($x * $dbu)}] $y_dbu
   $inst setPlacementStatus FIRM
 }
 

@@ -40,6 +40,15 @@ foreach {cell pin} [concat $tie_high $tie_low] {
 }
 
 # ============================================================================
+# Port buffers
+# ============================================================================
+# Every port that switches gets a buffer of its own beside its pin, so that
+# the port's timing does not depend on the logic behind it. They are added
+# after the stitch, which moves each scan_out to its gate. Clock ports feed
+# their tree's root buffer instead.
+buffer_ports -inputs -outputs -buffer_cell $driver_cell
+
+# ============================================================================
 # Repair and legalization
 # ============================================================================
 estimate_parasitics -placement

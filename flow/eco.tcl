@@ -1,0 +1,113 @@
+# ----------------------------------------------------------------------------
+# eco.tcl  Timing repair on the routed database
+# ----------------------------------------------------------------------------
+source flow/config.tcl
+set build   $::env(BUILD_DIR)
+set reports $build/reports
+
+read_db $build/7_2_route.odb
+
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+set ::clock_tree_built 1
+read_sdc flow/constraints/kva_func.sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+set_thread_count $::env(THREADS)
+set_dont_use $dont_use_place
+unset_dont_use [get_lib_cells [lmap cell $hold_delay_cells { string cat */ $cell }]]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# ============================================================================
+# Extracted timing
+# ============================================================================
+# The kit has one set of extraction rules, used at both corners
+define_process_corner -ext_model_index 0 slow
+define_process_corner -ext_model_index 0 fast
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# ============================================================================
+# Repair
+# ============================================================================
+# Instances, their places and each net's pins before repair, to find what
+# it touched
+set block [ord::get_db_block]
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+repair_timing -hold  -hold_margin  $hold_margin_ps  -max_buffer_percent 40
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
+# The wires of every net on a new, resized or moved instance, and of every
+# net whose pins changed, are removed so that the route connects them afresh
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && (![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net])} {
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $touched] nets rerouted"
+
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# ============================================================================
+# Route
+# ============================================================================
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+check_antennas -report_file $reports/eco_antennas.rpt
+check_placement -verbose
+global_connect
+
+write_db $build/7_3_eco.odb
+
+# ============================================================================
+# Reports
+# ============================================================================
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
