@@ -138,24 +138,45 @@ OWN_CHECKS := check-floorplan check-final check-spares check-scan check-xprop
 signoff: final gds views
 	@mkdir -p $(LOGS)
 	@status=0; \
-	  signoff run signoff/kva.toml > $(LOGS)/signoff.log 2>&1 || status=1; \
+	  signoff run signoff/kva.toml $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1 || status=1; \
 	  tail -1 $(LOGS)/signoff.log; \
 	  for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check DB=$(BUILD)/8_final.odb > $(LOGS)/signoff_$$check.log 2>&1 \
+	    $(MAKE) --no-print-directory $$check FINAL=$(BUILD)/8_final.odb > $(LOGS)/signoff_$$check.log 2>&1 \
 	      && echo "$$check: PASS" || { echo "$$check: FAIL"; status=1; }; \
 	  done; \
 	  exit $$status
 
 # ============================================================================
+# Final database
+# ============================================================================
+# The scan, reset, spare and final checks judge the database named by FINAL
+# as it stands and build nothing. Before routing, FINAL=$(BUILD)/5_place.odb
+# points them at the placed database.
+FINAL ?= $(BUILD)/8_final.odb
+
+.PHONY: check-final
+
+# One session a corner. The layout items are judged in the SS session.
+check-final:
+	@mkdir -p $(LOGS)
+	@status=0; \
+	for corner in SS FF; do \
+	  CHECK_DB=$(FINAL) CORNER=$$corner $(RUN_OR) flow/check_final.tcl > $(LOGS)/check_final_$$corner.log 2>&1; \
+	  grep -E '^(PASS|FAIL|ERROR|CHECK|parasitics)' $(LOGS)/check_final_$$corner.log; \
+	  grep -q '^CHECK PASS' $(LOGS)/check_final_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# ============================================================================
 # Scan shift and four-state reset simulation
 # ============================================================================
-# Both read the placed database as it stands and build nothing. LVT and SLVT
-# cells of the netlist are simulated with the kit's RVT models, which have the
-# same function, because the kit has Verilog models of RVT cells only.
+# LVT and SLVT cells of the netlist are simulated with the kit's RVT models,
+# which have the same function, because the kit has Verilog models of RVT
+# cells only.
 CELL_MODELS  := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
   asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v \
   asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
-  asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
+  asap7sc7p5t_SEQ_RVT_TT_220101.v)
 MACRO_MODELS := tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v
 IVERILOG     ?= iverilog
 VVP          ?= vvp
@@ -163,7 +184,7 @@ VVP          ?= vvp
 # Each check writes its own netlist, so that both can run at once
 define sim_netlist
 	@rm -rf $(SIM) && mkdir -p $(SIM) $(LOGS)
-	SIM_DIR=$(SIM) $(RUN_OR) tests/scan/netlist.tcl > $(SIM)/netlist.log 2>&1 || { tail -20 $(SIM)/netlist.log; exit 1; }
+	CHECK_DB=$(FINAL) SIM_DIR=$(SIM) $(RUN_OR) tests/scan/netlist.tcl > $(SIM)/netlist.log 2>&1 || { tail -20 $(SIM)/netlist.log; exit 1; }
 	sed -E 's/(_ASAP7_75t)_(L|SL) /\1_R /' $(SIM)/kva.v > $(SIM)/kva_rvt.v
 endef
 
@@ -192,12 +213,12 @@ check-xprop:
 # ============================================================================
 # Spare cells
 # ============================================================================
-# Reads the placed database as it stands and writes the spare-cell map
+# Writes the spare-cell map
 .PHONY: check-spares
 
 check-spares:
 	@mkdir -p $(LOGS)
-	$(RUN_OR) flow/check_spares.tcl 2>&1 | tee $(LOGS)/check_spares.log | grep -E '^(PASS|FAIL|ERROR|CHECK|spare map)'; \
+	CHECK_DB=$(FINAL) $(RUN_OR) flow/check_spares.tcl 2>&1 | tee $(LOGS)/check_spares.log | grep -E '^(PASS|FAIL|ERROR|CHECK|spare map)'; \
 	  grep -q '^CHECK PASS' $(LOGS)/check_spares.log
 
 # ============================================================================

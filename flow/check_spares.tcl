@@ -24,7 +24,7 @@ proc microns {value} {
   return [expr {$value / double($dbu)}]
 }
 
-read_db $build/5_place.odb
+read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -127,11 +127,16 @@ result [expr {$sampled > 0 && [llength $centers] > 0 && $worst <= $reach}] cover
 # ============================================================================
 # Clock leaves
 # ============================================================================
-# A spare flop's clock is followed back through buffers and inverters only,
-# so a clock gate or any other cell on the way fails it
+# A spare flop's clock is followed back through the clock tree's buffers and
+# inverters to a port. A clock gate or any other cell on the way, or an odd
+# count of inverters, fails it.
 proc clock_root {net} {
+  set inversions 0
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
+      if {$inversions % 2} {
+        return "[$bterm getName] inverted"
+      }
       return [$bterm getName]
     }
     set driver ""
@@ -141,11 +146,17 @@ proc clock_root {net} {
       }
     }
     if {$driver eq ""} {
-      return "undriven"
+      return "undriven net [$net getName]"
     }
     set master [[$driver getMaster] getName]
-    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
-      return $master
+    if {[string match ICG* $master]} {
+      return "clock gate [$driver getName]"
+    }
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      return "$master [$driver getName]"
+    }
+    if {[regexp {^(INV|CKINV)} $master]} {
+      incr inversions
     }
     set net [[$driver findITerm A] getNet]
   }
@@ -168,7 +179,7 @@ foreach inst $spares {
   }
 }
 result [expr {$flops > 0 && [llength $bad_clocks] == 0}] spare_clocks \
-  "$flops spare flops on ungated core_clk or cfg_clk leaves; [lrange $bad_clocks 0 2]"
+  "$flops spare flops, [llength $bad_clocks] not on an ungated core_clk or cfg_clk leaf: [lrange $bad_clocks 0 2]"
 result [expr {[llength $touchable] == 0}] spare_dont_touch \
   "spare gates without dont_touch: [llength $touchable] [lrange $touchable 0 2]"
 

@@ -62,6 +62,25 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_timing -hold  -hold_margin  $hold_margin_ps  -max_buffer_percent 40
+
+# repair_timing leaves some input-port paths short of hold (RSZ-0064 with
+# -20.9 ps at seq_cmd_data after global route). Each endpoint that still
+# misses gets one delay cell in front of it, where its setup slack allows.
+set index 0
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 2000 -endpoint_path_count 1] {
+  set pin   [get_property $path endpoint]
+  set setup [get_property $pin slack_max]
+  if {$setup < 150} {
+    puts "eco: hold at [get_full_name $pin] left, setup slack [format %.1f $setup] ps"
+    continue
+  }
+  set cell [expr {[get_property $path slack] < -12 ? "HB4xp67_ASAP7_75t_L" : "HB2xp67_ASAP7_75t_L"}]
+  insert_buffer -buffer_cell $cell -load_pins [list [get_full_name $pin]] \
+    -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+  incr index
+}
+puts "eco: $index delay cells in front of hold endpoints"
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 

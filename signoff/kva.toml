@@ -220,20 +220,55 @@ needs   = ["build/kva/3_floorplan.odb", "build/kva/5_place.odb"]
 [[fault]]
 name    = "scan_enable_open"
 build   = "openroad -no_init -exit tests/faults/scan_enable_open.tcl"
-command = "make check-scan"
+command = "make check-scan FINAL=build/kva/5_place.odb"
 says    = "FAIL chain 3"
 needs   = ["build/kva/5_place.odb"]
 
 [[fault]]
 name    = "handshake_no_reset"
 build   = "openroad -no_init -exit tests/faults/handshake_no_reset.tcl"
-command = "make check-xprop"
+command = "make check-xprop FINAL=build/kva/5_place.odb"
 says    = "FAIL axi_awready"
 needs   = ["build/kva/5_place.odb"]
 
 [[fault]]
 name    = "spare_channel_gap"
 build   = "openroad -no_init -exit tests/faults/spare_channel_gap.tcl"
-command = "make check-spares"
+command = "make check-spares FINAL=build/kva/5_place.odb"
 says    = "FAIL coverage"
 needs   = ["build/kva/5_place.odb"]
+
+[[fault]]
+name    = "spare_clock_gated"
+build   = "openroad -no_init -exit tests/faults/spare_clock_gated.tcl"
+command = "make check-spares"
+says    = "FAIL spare_clocks"
+needs   = ["build/kva/8_final.odb"]
+
+[[fault]]
+name    = "clock_leaf_open"
+build   = "openroad -no_init -exit tests/faults/clock_leaf_open.tcl"
+command = "make check-scan"
+says    = "FAIL chain 3"
+needs   = ["build/kva/8_final.odb"]
+
+[[fault]]
+name    = "awready_reset_open"
+build   = "openroad -no_init -exit tests/faults/awready_reset_open.tcl"
+command = "make check-xprop"
+says    = "FAIL axi_awready"
+needs   = ["build/kva/8_final.odb"]
+
+[[fault]]
+name    = "signal_wire_m8"
+build   = "openroad -no_init -exit tests/faults/signal_wire_m8.tcl"
+command = "make check-final"
+says    = "FAIL signal_layers"
+needs   = ["build/kva/8_final.odb"]
+
+[[fault]]
+name    = "cfg_leaf_delay"
+build   = "openroad -no_init -exit tests/faults/cfg_leaf_delay.tcl"
+command = "make check-final"
+says    = "FAIL cfg_clk_skew"
+needs   = ["build/kva/8_final.odb"]

@@ -1,24 +1,44 @@
 # ----------------------------------------------------------------------------
-# netlist.tcl  Placed netlist and scan chain order for simulation
+# netlist.tcl  Layout netlist and scan chain order for simulation
 # ----------------------------------------------------------------------------
 set out $::env(SIM_DIR)
 file mkdir $out
 
-read_db $::env(BUILD_DIR)/5_place.odb
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+
+# Fill, decap and tap cells have no signal pin and no function, so they are
+# removed from this session's copy before the netlist is written
+set physical_masters {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    set signals [lmap mterm [$master getMTerms] { expr {[$mterm getSigType] ni {POWER GROUND}} }]
+    if {1 ni $signals} {
+      lappend physical_masters $master
+    }
+  }
+}
+set physical 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] in $physical_masters} {
+    odb::dbInst_destroy $inst
+    incr physical
+  }
+}
+puts "$physical physical-only cells left out"
 write_verilog $out/kva.v
 
-set block       [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # ============================================================================
 # Chain order
 # ============================================================================
-# Each chain is followed from its scan_in port through SI pins, buffers and
-# inverters to a scan_out port. A flop inverts the shifted bit (SDFH has only
-# QN), and so does every inverter on the way. An AND gate whose other inputs
-# are all on scan_en passes the chain in shift.
+# Each chain is followed from its scan_in port through SI pins, buffers,
+# hold delay cells and inverters to a scan_out port. A flop inverts the
+# shifted bit (SDFH has only QN), and so does every inverter on the way. An
+# AND gate whose other inputs are all on scan_en passes the chain in shift.
 # Repair may have buffered scan_en, so a net counts as scan_en when buffers
-# alone lead back to the port.
+# or delay cells alone lead back to the port.
 proc buffered_root {net} {
   while {$net ne "NULL"} {
     set driver ""
@@ -27,7 +47,7 @@ proc buffered_root {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
       return $net
     }
     set net [[$driver findITerm A] getNet]
@@ -65,10 +85,10 @@ proc next_link {net port} {
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst $inversions]
-      } elseif {[regexp {^(BUF|INV)} $master] || [scan_gate $inst $iterm]} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] || [scan_gate $inst $iterm]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
-          lappend nets [list $output [expr {$inversions + [string match INV* $master]}]]
+          lappend nets [list $output [expr {$inversions + [regexp {^(INV|CKINV)} $master]}]]
         }
       }
     }
