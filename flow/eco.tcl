@@ -39,11 +39,8 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# ============================================================================
-# Repair
-# ============================================================================
-# Instances, their places and each net's pins before repair, to find what
-# it touched
+# Instances, their places and each net's pins before the ECO, to find
+# what it touched
 set block [ord::get_db_block]
 proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
@@ -59,6 +56,45 @@ foreach net [$block getNets] {
   }
 }
 
+# ============================================================================
+# cfg_clk balance
+# ============================================================================
+# Routing moves the two trees' mean arrivals apart again. A balance buffer
+# at the cfg_clk root is taken out while cfg_clk arrives more than half a
+# buffer late at SS, since the routed trees land it that way.
+proc arrival_gap {} {
+  expr {[mean_clock_arrival cfg_clk slow] - [mean_clock_arrival core_clk slow]}
+}
+set clock_balance_step_ps 20
+set removed 0
+puts [format "eco: cfg_clk minus core_clk at SS %.1f ps" [arrival_gap]]
+# insert_buffer appends a number to each buffer's name, so the buffer is
+# found as the one on the cfg_clk port net
+proc root_balance_buffer {} {
+  set port_net [[[ord::get_db_block] findBTerm cfg_clk] getNet]
+  foreach iterm [$port_net getITerms] {
+    if {[string match cfg_clk_balance_* [[$iterm getInst] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+while {[arrival_gap] > $clock_balance_step_ps / 2.0 && [set balance [root_balance_buffer]] ne "NULL"} {
+  set input  [[$balance findITerm A] getNet]
+  set output [[$balance findITerm Y] getNet]
+  odb::dbInst_destroy $balance
+  foreach iterm [$output getITerms] {
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  incr removed
+}
+puts [format "eco: %d balance buffers removed, cfg_clk minus core_clk at SS %.1f ps" $removed [arrival_gap]]
+
+# ============================================================================
+# Repair
+# ============================================================================
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_timing -hold  -hold_margin  $hold_margin_ps  -max_buffer_percent 40
