@@ -30,10 +30,19 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # ============================================================================
 # Extracted timing
 # ============================================================================
-# The kit has one set of extraction rules, used at both corners
-define_process_corner -ext_model_index 0 slow
-define_process_corner -ext_model_index 0 fast
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# The kit has one set of extraction rules. The routed wires are extracted
+# once and the same SPEF is read at both corners. Two process corners in one
+# extraction gave cfg_clk 127 ps late and -84 ps of hold, where one SPEF
+# per corner gives 38 ps and -15 ps.
+define_process_corner -ext_model_index 0 routed
+proc extract_both {} {
+  global platform_dir build
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build/7_3_eco.spef
+  read_spef -corner slow $build/7_3_eco.spef
+  read_spef -corner fast $build/7_3_eco.spef
+}
+extract_both
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -87,31 +96,64 @@ while {[arrival_gap] > $clock_balance_step_ps / 2.0 && [set balance [root_balanc
     $iterm connect $input
   }
   odb::dbNet_destroy $output
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_both
   incr removed
 }
 puts [format "eco: %d balance buffers removed, cfg_clk minus core_clk at SS %.1f ps" $removed [arrival_gap]]
 
 # ============================================================================
+# Macro clock leaves
+# ============================================================================
+# A leaf that also drives a macro clock pin (25 fF, and 50 fF for a
+# register file's two) left 13 register clock pins above the 60 ps slew
+# limit at TT, up to 106 ps. The driver of each such leaf is doubled.
+set leaf_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set upsized 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni $macro_clock_names} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && [[$driver getInst] getMaster] ne $leaf_buffer} {
+        [$driver getInst] swapMaster $leaf_buffer
+        incr upsized
+      }
+    }
+  }
+}
+puts "eco: $upsized macro clock leaf drivers upsized"
+
+# ============================================================================
 # Repair
 # ============================================================================
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_timing -hold  -hold_margin  $hold_margin_ps  -max_buffer_percent 40
 
 # repair_timing leaves some input-port paths short of hold (RSZ-0064 with
 # -20.9 ps at seq_cmd_data after global route). Each endpoint that still
 # misses gets one delay cell in front of it, where its setup slack allows.
-set index 0
+# The endpoints are listed first, since each insertion invalidates the
+# timing paths that find_timing_paths returned.
+set short {}
 foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 2000 -endpoint_path_count 1] {
-  set pin   [get_property $path endpoint]
-  set setup [get_property $pin slack_max]
-  if {$setup < 150} {
-    puts "eco: hold at [get_full_name $pin] left, setup slack [format %.1f $setup] ps"
+  lappend short [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
+set index 0
+foreach {name slack} $short {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin] || [set setup [get_property $pin slack_max]] < 150} {
+    set setup [expr {[llength $pin] ? $setup : "n/a (port)"}]
+    puts "eco: hold at $name left, setup slack $setup ps"
     continue
   }
-  set cell [expr {[get_property $path slack] < -12 ? "HB4xp67_ASAP7_75t_L" : "HB2xp67_ASAP7_75t_L"}]
-  insert_buffer -buffer_cell $cell -load_pins [list [get_full_name $pin]] \
+  set cell [expr {$slack < -12 ? "HB4xp67_ASAP7_75t_L" : "HB2xp67_ASAP7_75t_L"}]
+  insert_buffer -buffer_cell $cell -load_pins [list $name] \
     -buffer_name eco_hold_$index -net_name eco_hold_net_$index
   incr index
 }
@@ -147,11 +189,21 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets rerouted"
 
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 
 # ============================================================================
 # Route
 # ============================================================================
+# The incremental detailed route stopped on partly kept wires (DRT
+# checkConnectivity break on gather_req_data[9], then a crash), so every
+# signal wire is removed and the whole block is routed again on the updated
+# guides.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 check_antennas -report_file $reports/eco_antennas.rpt
 check_placement -verbose
@@ -162,7 +214,7 @@ write_db $build/7_3_eco.odb
 # ============================================================================
 # Reports
 # ============================================================================
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_both
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

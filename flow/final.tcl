@@ -10,10 +10,13 @@ read_db $build/7_3_eco.odb
 # ============================================================================
 # Fill
 # ============================================================================
-# Decaps first, then plain fillers close the remaining gaps in every row
-set fill_cells {
-  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# Decaps first, then plain fillers close the remaining gaps in every row.
+# The placer fills beside each threshold flavor with cells of that flavor.
+set fill_cells {}
+foreach flavor {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
 }
 filler_placement $fill_cells
 check_placement -verbose

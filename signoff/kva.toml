@@ -5,10 +5,14 @@ include = "signoff/kva.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The build folder can be named for a run on another build
+[vars]
+build = "build/kva"
+
 [files]
-synth = "build/kva/1_synth.v"
-odb   = "build/kva/8_final.odb"
-gds   = "build/kva/8_final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/8_final.odb"
+gds   = "$build/8_final.gds"
 
 # ============================================================================
 # Modes
@@ -39,6 +43,24 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# ============================================================================
+# Structure
+# ============================================================================
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the configuration port answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "registers are 32-bit words on word addresses, so the two byte-offset bits select nothing"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "no writable register has a field above bit 11, so the upper write data and its two byte strobes are not stored"
 
 # ============================================================================
 # Crossings
