@@ -1156,15 +1156,42 @@ robin. These two rules of the RTL are therefore not covered by the model.
 Own checks
 ----------
 
-The project's own scripts cover what the sign-off command does not measure: a
-scan shift simulation through every chain, a four-state simulation in which
-no control output is unknown after reset, the floorplan check (utilization,
-aspect, keep-outs, pin sides and order, macro orientation, chains, routing
-layers), the SLVT share, spare area, coverage and clock rule, skew and
-insertion delay, and the A1 layout XOR. The scan shift, four-state,
-floorplan and spare scripts run on the placed database in CI. The skew and
-insertion-delay figures wait for the clock trees, and the A1 XOR for the
-respin.
+The project's own scripts cover what the sign-off command does not measure.
+They read a database as it stands and build nothing. The following table
+gives each one, the database that ``make signoff`` gives it and the items it
+judges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Target
+     - Database
+     - Items
+   * - ``check-floorplan``
+     - floorplan, placed
+     - Starting utilization, aspect, keep-outs, pin sides and order, macro
+       orientation, chain count and balance, routing-layer settings
+   * - ``check-final``
+     - final
+     - Final utilization, outline and long edge, SLVT share, signal wires on
+       M2 to M7 only, supply pins on M9 and straps on M8 and M9, skew and
+       insertion delay of each clock and the cfg_clk balance at SS and FF
+   * - ``check-spares``
+     - final
+     - Spare area share, every row site within 25 um of a cluster, every
+       spare flop clocked through buffers and inverters only
+   * - ``check-scan``
+     - final
+     - Shift simulation of all nine chains, lengths from the database
+   * - ``check-xprop``
+     - final
+     - Four-state simulation, every control output known after each reset
+
+The skew limit of the final check is 60 ps over the registers of one clock,
+and the cfg_clk and core_clk mean arrivals must lie within 30 ps of each
+other. CI runs the scan, four-state and spare checks and the floorplan check
+on the placed database. Each check has a planted fault under which it fails.
 
 Sign-off
 ========

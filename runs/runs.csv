@@ -5,3 +5,6 @@ r03,2026-12-22,7d4e616 work tree,place,-399.8,-168428.3,-8.4,0,not run,7752,5121
 r04,2026-12-22,7d4e616,place,21.3,0.0,-8.3,0,not run,6961,46442,47.4,committed RTL; tie fan-out repair; target of -62 ps met
 r05,2026-12-22,0a751cc,place,-336.0,-130251.0,-8.1,0,not run,7710,51310,47.4,release waits for the zero write; release-to-grow path misses by 336 ps
 r06,2026-12-22,929960b,place,23.7,0.0,-7.6,0,not run,7654,51300,47.4,registered release slots; spare clusters; setup met with 1441 spare cells
+r07,2026-12-23,240a2e0,cts,13.2,0.0,0.7,0,not run,8352,55571,50.1,first clock trees; stitch grouped by clock gate cut SI hold cells from 2092 to 344
+r08,2026-12-23,240a2e0,route,-4.8,-5.8,1.8,0,stopped,8367,55713,50.1,detailed route stopped on 22 bank pins off the M4 tracks (DRT-0255); figures at global route
+r09,2026-12-23,e5bbb58,route,16.2,0.0,-15.2,0,0,8346,55727,50.1,macro pins on tracks and port buffers; routed clean; sign-off before ECO (hold FF -15.2 ps; IR VSS 8.26%)
