@@ -97,8 +97,8 @@ margin.
        output flop asynchronously. Those flops stay out of scan, and
        recovery and removal are timed.
      - ``+test=reset_core``, ``+test=reset_cfg``, ``+test=reset_both``,
-       recovery and removal in the sign-off timing check (not run yet,
-       needs the routed design)
+       recovery and removal in the sign-off timing check (met on the routed
+       database, run r09)
    * - R8
      - 2,048 free pages divided by 64 is 32, which reads 0 in the 5-bit free
        level, so the first completion after reset reports an empty pool.
@@ -132,9 +132,10 @@ margin.
        feed points modeled as 16 um pads on the M9 straps at 40 um, and a
        stronger grid over the array rather than another feed.
      - Sign-off ``ir`` check at ``kva``, the early grid check in CI, and
-       ``check_power_grid`` on both rails in the grid stage. The grid is
-       built and connected in every placement run, and the early check
-       passes. The ``ir`` check needs the routed design and has not run.
+       ``check_power_grid`` on both rails in the grid stage. The ``ir``
+       check on the routed database fails (run r09): VDD 3.89% and VSS
+       8.26%, worst at the east register-file column, which has no VSS
+       strap on M7 or M9 over it. Open in the sign-off pending list.
    * - R12
      - Inside the array, rows exist only in channels about 45 um apart. A
        32 um grid lands clusters in two of five channels, and a point in the
@@ -194,8 +195,8 @@ margin.
        them and the clock pin, checked on the routed A0 database by the
        spare-cell script.
      - ``make check-spares`` traces every spare flop's clock to the clock
-       port through buffers and inverters only, on the placed database (run
-       r06). The check on the routed database waits for routing.
+       port through buffers and inverters only, on the placed database in
+       CI and on the final database in ``make signoff``.
    * - S5
      - Counters clocked by cfg_clk sample core events at half rate, so an
        append of 8 blocks, allocating in 8 consecutive core cycles, adds 4

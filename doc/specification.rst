@@ -983,6 +983,14 @@ pads of about 16 um on the M9 straps at a pitch of 40 um along each rail. If
 the drop over the array exceeds the limit, the grid over the array is
 strengthened and the feed model stays.
 
+The drop on the routed database (run r10) is 4.06% on VDD and 8.27% on
+VSS, above the limit. The worst VSS point is in the east register-file
+column, which lies beyond the last VSS strap on M7 and M9, so the column's
+current runs along the M6 straps. The sign-off power also adds the figures
+above to the internal power of the kit's placeholder macro Liberty, which
+gives 108 mW of macro power against 40.4 mW. The grid is to get VSS straps
+on M7 and M9 over that column.
+
 Cell use
 ========
 
@@ -1227,7 +1235,27 @@ reported and not padded.
 
 The first full synthesis with the grow buffer of 16 entries gave 49,345
 standard cells (run r05), and placement with repair added 4%, to 51,310.
-With the clock trees and hold repair still to come, the forecast lies well
-above 48,000 even at the lowest setting, so ``CACHE_ENTRIES`` is 4. The gap
-is recorded in the sign-off's pending list until the count after the clock
-trees is measured.
+With the clock trees and hold repair still to come, the forecast lay well
+above 48,000 even at the lowest setting, so ``CACHE_ENTRIES`` is 4.
+
+The final netlist of run r10 has 55,837 standard cells. The following table
+gives where they come from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Source
+     - Cells
+   * - Synthesis
+     - 48,898
+   * - Spare cells
+     - 1,441
+   * - Port buffers
+     - 553
+   * - Clock trees, hold delay cells and timing repair
+     - 4,945
+
+About 1,800 of the hold delay cells sit on macro write data and address,
+whose hold constraint is 50 ps. The count stays above the requirement's
+figure and is recorded in the sign-off's pending list.

@@ -71,12 +71,32 @@ foreach inst [$block getInsts] {
 }
 result [expr {[llength $macros] == 23}] macro_count "[llength $macros] macros"
 
+# A macro is on its grid when it starts on a site column and the centre of
+# each of its M4 pins lies on an M4 track, which the router needs
+set m4_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_tracks getGridPatternY 0] track_origin track_count track_step
+proc pin_centre {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        if {[[$geometry getTechLayer] getName] eq "M4"} {
+          return [expr {([$geometry yMin] + [$geometry yMax]) / 2}]
+        }
+      }
+    }
+  }
+  return -1
+}
+
 set illegal {}
 foreach inst $macros {
   set box [$inst getBBox]
   set x   [expr {[microns [$box xMin]] - $core_llx}]
-  set y   [expr {[microns [$box yMin]] - $core_lly}]
-  set on_grid [expr {abs($x / $site_width - round($x / $site_width)) < 1e-3 && abs($y / $row_height - round($y / $row_height)) < 1e-3}]
+  set on_track [expr {([$box yMin] + [pin_centre [$inst getMaster]] - $track_origin) % $track_step == 0}]
+  set on_grid [expr {abs($x / $site_width - round($x / $site_width)) < 1e-3 && $on_track}]
   set inside  [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
   set fixed   [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
   set overlap 0
@@ -91,7 +111,7 @@ foreach inst $macros {
     lappend illegal [$inst getName]
   }
 }
-result [expr {[llength $illegal] == 0}] macro_legal "off grid, outside the core, not fixed or overlapping: [llength $illegal] [lrange $illegal 0 2]"
+result [expr {[llength $illegal] == 0}] macro_legal "off the site or M4 track grid, outside the core, not fixed or overlapping: [llength $illegal] [lrange $illegal 0 2]"
 
 # The free distance west or east of a macro up to the next macro or core edge
 proc free_distance {inst side} {

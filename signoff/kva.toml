@@ -240,6 +240,13 @@ says    = "FAIL macro_orientation"
 needs   = ["build/kva/3_floorplan.odb", "build/kva/5_place.odb"]
 
 [[fault]]
+name    = "macro_off_track"
+build   = "openroad -no_init -exit tests/faults/macro_off_track.tcl"
+command = "make check-floorplan"
+says    = "FAIL macro_legal"
+needs   = ["build/kva/3_floorplan.odb", "build/kva/5_place.odb"]
+
+[[fault]]
 name    = "scan_enable_open"
 build   = "openroad -no_init -exit tests/faults/scan_enable_open.tcl"
 command = "make check-scan FINAL=build/kva/5_place.odb"

@@ -8,7 +8,13 @@ set path build/kva/5_place.odb
 read_db $path
 set block [ord::get_db_block]
 
+# The port drives its input buffer, whose output reaches the first flop
 set net [[$block findBTerm "scan_in\[3\]"] getNet]
+foreach iterm [$net getITerms] {
+  if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set net [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
 foreach iterm [$net getITerms] {
   if {[[$iterm getMTerm] getName] eq "SI"} {
     set flop [$iterm getInst]
