@@ -134,7 +134,8 @@ names, by default `build/kva/8_final.odb`. `make signoff` runs
 `signoff run signoff/kva.toml` with every check, both modes and the slow,
 typical and fast corners on extracted parasitics, and then the own checks.
 It takes about two hours from a clean checkout at eight threads, most of it
-in the two detailed routes. `.ci/run` runs the test command, `make flow-ci`,
+in the two detailed routes. `make signoff SIGNOFF_ARGS=--record` also
+renews `runs/signoff.csv`, against which later runs compare their figures. `.ci/run` runs the test command, `make flow-ci`,
 `signoff run --early` on the placed database and the scan, four-state and
 spare checks on the placed database (`FINAL=build/kva/5_place.odb`).
 
