@@ -113,3 +113,8 @@ min = 1.0
 [[goal]]
 figure = "bench_translation_latency_cycles"
 max = 7
+
+# Outline at RTL freeze: 47% starting utilization, about 1.3:1
+[[goal]]
+figure = "die_area_um2"
+max = 45200
