@@ -17,18 +17,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ============================================================================
 # Core grid
 # ============================================================================
-# M5 straps at 5.4 um put at least two pairs in every macro channel, and the
-# M8/M9 mesh carries the bump feed. M9 straps of one rail are 40 um apart,
-# the pitch of the bump pads modelled over the block.
+# M5 straps at 5.4 um put at least two pairs in every macro channel. Above
+# them the rails alternate on M7, M8 and M9, and each layer's straps are
+# spread so that the first and last lie within 2 um of the core edges. M7
+# straps every 5.2 um keep the M6 runs short under the register files, which
+# draw about 20 W/mm2. M8 and M9 carry no signal, so they take the widest
+# strap that the deck allows (2 um) every 4 um. Every fifth M9 strap, 20 um
+# apart and so alternating between the rails, is a column of bump pads 40 um
+# apart on each rail.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 9.456 -pitch 20.00 -offset 4.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 8.400 -pitch 20.00 -offset 4.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 18.40 -pitch 40.00 -offset 10.00
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 4.912 -pitch 10.40 -offset 1.144
+add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 2.000 -pitch 8.00  -offset 1.775
+add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 2.000 -pitch 8.00  -offset 2.744
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
