@@ -143,10 +143,40 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 # ============================================================================
+# Coverage
+# ============================================================================
+# Branches that no input reaches. The else arm of 'if (pop_request)' in
+# RUN_COW_POP of kva_seq_cmd_grow is unreachable for the reason given for
+# that module, but an exclusion by its text would also take out the same
+# test in RUN_ALLOCATE, which is reached in both arms, so it stays counted
+# as a miss.
+[[coverage.exclude]]
+module = "kva_bank"
+text   = ["else if (age != 5'(AGE_LIMIT))"]
+reason = "an age at AGE_LIMIT sets cmd_win, which gives the pending command cmd_slot in the same cycle and clears the age, so the age never stays at the limit while a command waits"
+
+[[coverage.exclude]]
+module = "kva_seq_cmd"
+text   = ["if (count_free) begin"]
+reason = "count_ready is the allocator's init_done, which rises before the ports open and falls only with the reset that clears count_valid, and count_valid is set only for commands taken through the open ports, so count_free is always high"
+
+[[coverage.exclude]]
+module = "kva_seq_cmd_grow"
+text   = ["if (state_next == RUN_COW_POP) begin"]
+reason = "RUN_COW_POP is entered only by a load, which also sets pop_request, and is left in its first cycle on a grant or with issue_done on a refusal, so pop_request is always high there and no next state is RUN_COW_POP"
+
+[[coverage.exclude]]
+module = "kva_seq_cmd_release"
+text   = ["if (invalidate_grant) begin"]
+reason = "the release engine comes first at the invalidate broadcast, and kva_seq_cmd grants its request in the cycle it is raised, so DRAIN_INVALIDATE always ends after one cycle"
+
+# ============================================================================
 # Mutants
 # ============================================================================
 # Two drawn mutants survive the bench and are held to be unobservable at the
-# ports, for the reasons below.
+# ports, for the reasons below. Neither reason is proved, and the bench sees
+# only the ports, because the sign-off does not let a bench reach inside the
+# design, so the internal properties named here are not asserted by it.
 #
 # A bank's merge_write stuck at 1 for one bit of the write data makes a
 # read-clear, and the clear after reset, write that bit of the word register
@@ -154,7 +184,9 @@ load_ff = 10
 # 0, and the page of an invalid entry is never used. A lane forces it to 0 in
 # the response and never caches it, the release walk decrements only entries
 # with the valid bit set, a fork copies only parent blocks below the parent's
-# length, which are valid, and every entry write replaces all 16 bits.
+# length, which are valid, and every entry write replaces all 16 bits. With
+# this mutant the coherence and order runs gather invalid entries that hold
+# the bit, and every such response carries fault with page 0.
 #
 # A free-list macro whose write clock is inverted writes on the falling edge
 # what it would write on the next rising edge, because its write inputs come
@@ -163,7 +195,9 @@ load_ff = 10
 # the old). The allocator reads only the head word or the next one, and a
 # push into either is forwarded into the read-ahead entry with the same page
 # in the same slot, so the entry holds the same pages in both cases. The
-# writes of the initialization end before the first refill read.
+# writes of the initialization end before the first refill read. The counts
+# run reads two words of that macro at the edge of a push into them, where
+# the mutant returns the pushed page, and passes.
 
 # ============================================================================
 # Supply bumps

@@ -1437,10 +1437,63 @@ module kva_tb;
     sweep(30);
     sweep(31);
 
+    cow_beside_release();
+
     calm();
     wait_quiet(5000);
     check_free_count("after copy-on-write");
     check_counters("after copy-on-write");
+  endtask
+
+  // The parent's release and the child's copy-on-write append drop the last
+  // two references of the shared page. The copy handshake is moved across
+  // the release one cycle per round, so that the two engines ask for the
+  // count port and for the invalidate broadcast in the same cycle in some
+  // rounds. In every order the page returns to the pool exactly once.
+  task automatic cow_beside_release();
+    int parent = 100;
+    int child  = 101;
+    int append_id;
+    int release_id;
+    int shared_page;
+    int free_before;
+
+    for (int offset = -8; offset <= 24; offset++) begin
+      build(parent, 2 * TOKENS_PER_PAGE + 40);
+      run_command(OP_FORK, child, parent, 2 * TOKENS_PER_PAGE + 40, ST_OK, "fork for the copy beside a release");
+      sweep(child);
+      shared_page = model.page_of(parent, 2);
+      free_before = model.free_count();
+      copy_ready_percent = 0;
+      append_id = send(OP_APPEND, child, 0, 10);
+      for (int waited = 0; !sample_copy_valid; waited++) begin
+        if (waited > 500) fail("no copy command for a copy-on-write append");
+        @(posedge core_clk);
+      end
+      if (sample_copy_data[23:13] != shared_page)
+        fail($sformatf("copy source %0d, expected the shared page %0d", sample_copy_data[23:13], shared_page));
+      if (offset < 0) begin
+        copy_ready_percent = 100;
+        wait_cycles(-offset);
+        release_id = send(OP_RELEASE, parent, 0, 0);
+      end
+      else begin
+        release_id = send(OP_RELEASE, parent, 0, 0);
+        wait_cycles(offset);
+        copy_ready_percent = 100;
+      end
+      expect_status(release_id, ST_OK, "release beside a copy-on-write append");
+      expect_status(append_id, ST_OK, "copy-on-write append beside a release");
+      if (done_cycle[append_id] <= copy_cycle) fail("completion not after the copy handshake");
+      wait_quiet(500);
+      sweep(child);
+      sweep(parent, 4);
+
+      // The shared page freed and the copy's page taken
+      expect_register(REG_FREE_COUNT, free_before, "shared page returned once beside the release");
+      check_free_count("after a copy beside a release");
+      run_command(OP_RELEASE, child, 0, 0, ST_OK, "release of the child");
+    end
   endtask
 
   // ==========================================================================
@@ -1813,6 +1866,7 @@ module kva_tb;
     expect_register(REG_FREE_COUNT, PAGES, "pool full after releasing every page");
 
     churn_near_empty();
+    refills_beside_pushes();
     shared_count_bursts();
     check_counters("after counts");
   endtask
@@ -1849,6 +1903,47 @@ module kva_tb;
         holder = spare;
         spare  = 33 - spare;
       end
+      release_all();
+    end
+  endtask
+
+  // A release streams pages back while an append takes as many, with five to
+  // nine pages free, so that the refill read of a list word falls in the
+  // cycle of a push into that word in some rounds. The append never needs
+  // more pages than are free when it is sent, so it never parks.
+  task automatic refills_beside_pushes();
+    int free_pages[5] = '{5, 6, 7, 8, 9};
+    int holder;
+    int spare;
+    int id;
+
+    foreach (free_pages[phase]) begin
+      int pages = free_pages[phase];
+      for (int sequence_id = 0; sequence_id < 15; sequence_id++) void'(send(OP_APPEND, sequence_id, 0, MAX_TOKENS));
+      void'(send(OP_APPEND, 15, 0, (128 - 2 * pages) * TOKENS_PER_PAGE));
+      void'(send(OP_APPEND, 16, 0, pages * TOKENS_PER_PAGE));
+      wait_quiet(8000);
+      expect_register(REG_FREE_COUNT, pages, "pool nearly empty");
+      holder = 16;
+      spare  = 17;
+      for (int delay = -6; delay < 10; delay++) begin
+        if (delay < 0) begin
+          id = send(OP_APPEND, spare, 0, pages * TOKENS_PER_PAGE);
+          wait_cycles(-delay);
+          void'(send(OP_RELEASE, holder, 0, 0));
+        end
+        else begin
+          void'(send(OP_RELEASE, holder, 0, 0));
+          wait_cycles(delay);
+          id = send(OP_APPEND, spare, 0, pages * TOKENS_PER_PAGE);
+        end
+        expect_status(id, ST_OK, "append beside a release on a nearly empty pool");
+        wait_quiet(500);
+        holder = spare;
+        spare  = 33 - spare;
+      end
+      sweep(holder);
+      check_free_count("refills beside pushes");
       release_all();
     end
   endtask
