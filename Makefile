@@ -57,15 +57,15 @@ $(BUILD)/4_pdn.key: $(BUILD)/3_floorplan.odb flow/pdn.tcl $(CONFIG) FORCE
 	$(HASH)
 $(BUILD)/5_place.key: $(BUILD)/4_pdn.odb flow/place.tcl flow/spares.tcl flow/stitch.tcl flow/report.tcl flow/picture.py $(SDC) $(CONFIG) FORCE
 	$(HASH)
-$(BUILD)/6_cts.key: $(BUILD)/5_place.odb flow/cts.tcl flow/report.tcl flow/picture.py $(SDC) $(CONFIG) FORCE
+$(BUILD)/6_cts.key: $(BUILD)/5_place.odb flow/cts.tcl flow/report.tcl flow/macro_timing.tcl flow/picture.py $(SDC) $(CONFIG) FORCE
 	$(HASH)
-$(BUILD)/7_1_groute.key: $(BUILD)/6_cts.odb flow/groute.tcl flow/report.tcl flow/picture.py $(SDC) $(CONFIG) FORCE
+$(BUILD)/7_1_groute.key: $(BUILD)/6_cts.odb flow/groute.tcl flow/report.tcl flow/macro_timing.tcl flow/picture.py $(SDC) $(CONFIG) FORCE
 	$(HASH)
 $(BUILD)/7_2_route.key: $(BUILD)/7_1_groute.odb flow/route.tcl $(SDC) $(CONFIG) FORCE
 	$(HASH)
 $(BUILD)/7_3_eco.key: $(BUILD)/7_2_route.odb flow/eco.tcl $(SDC) $(CONFIG) FORCE
 	$(HASH)
-$(BUILD)/8_final.key: $(BUILD)/7_3_eco.odb flow/final.tcl flow/report.tcl flow/picture.py $(SDC) $(CONFIG) FORCE
+$(BUILD)/8_final.key: $(BUILD)/7_3_eco.odb flow/final.tcl flow/report.tcl flow/macro_timing.tcl flow/picture.py $(SDC) $(CONFIG) FORCE
 	$(HASH)
 
 FORCE:

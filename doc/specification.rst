@@ -919,8 +919,15 @@ tree.
 
 The 30 macro clock pins are taken off the net while the tree is built, so
 that the tree builder does not give the macros a tree of their own. Each
-pin is then joined to the ungated core_clk leaf net whose driver is nearest
-to it, which clocks a macro with the registers around it.
+pin then gets a BUFx4 of its own beside it, fed from the net that feeds the
+ungated core_clk leaf driver nearest to the pin, and no register shares a
+net with a macro clock pin. A leaf shared with macro clock pins carried up
+to 100 fF of macro load, which put its registers' clock pins over the slew
+limit, and it clocked the macros 10 to 54 ps after the mean register
+arrival. At 50 ps of hold on every macro input, that cost a delay cell on
+most write-data pins. The buffer one level up, lightly loaded, clocks each
+macro ahead of the registers that launch its write data, within the setup
+slack into the macros, which is measured at each stage from the tree on.
 
 The cfg_clk tree is much smaller than core_clk's. Buffers at its root
 delay it until the mean arrival at its registers is within 10 ps of
@@ -1196,8 +1203,14 @@ judges.
      - final
      - Four-state simulation, every control output known after each reset
 
-The skew limit of the final check is 60 ps over the registers of one clock,
-and the cfg_clk and core_clk mean arrivals must lie within 30 ps of each
+The skew between the launching and capturing registers of one path is part
+of that path's timing, which sign-off checks at every corner. Of the tree
+as a whole, only the port budgets depend on where a register's clock lands,
+because they count from the mean arrival, and sign-off holds the registers
+on port paths within 5% of the period of it. The final check holds every
+register of a clock to that bound (62.5 ps for core_clk, 125 ps for
+cfg_clk) and reports the global skew and the insertion delay beside it.
+The cfg_clk and core_clk mean arrivals must lie within 30 ps of each
 other. CI runs the scan, four-state and spare checks and the floorplan check
 on the placed database. Each check has a planted fault under which it fails.
 

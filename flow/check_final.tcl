@@ -3,9 +3,13 @@
 # ----------------------------------------------------------------------------
 source flow/config.tcl
 
-# Skew is the spread of clock arrival over the registers of one clock. The
-# cfg_clk tree is balanced to core_clk, so their mean arrivals are compared.
-set clock_skew_limit_ps    60
+# Skew between the registers of one path is part of that path's timing. Of
+# the tree as a whole, only the port budgets, which count from the mean
+# arrival, depend on where a register's clock lands, and sign-off holds port
+# registers within 5% of the period of the mean. Every register of a clock
+# is held to that bound. The cfg_clk tree is balanced to core_clk, so their
+# mean arrivals are compared.
+set clock_offset_share     0.05
 set clock_balance_limit_ps 30
 set corner $::env(CORNER)
 
@@ -222,6 +226,7 @@ foreach net [$block getNets] {
 if {$routed} {
   set spef $::env(BUILD_DIR)/reports/check_final_$corner.spef
   file mkdir [file dirname $spef]
+  set_cut_resistance
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
@@ -258,11 +263,13 @@ foreach clock {core_clk cfg_clk} {
   }
   lassign [lindex $arrivals 0] earliest first
   lassign [lindex $arrivals end] latest last
-  set mean [expr {[tcl::mathop::+ {*}[lmap arrival $arrivals { lindex $arrival 0 }]] / $count}]
+  set mean   [expr {[tcl::mathop::+ {*}[lmap arrival $arrivals { lindex $arrival 0 }]] / $count}]
+  set offset [expr {max($mean - $earliest, $latest - $mean)}]
+  set limit  [expr {$clock_offset_share * [get_property [get_clocks $clock] period]}]
   dict set means $clock $mean
-  result [expr {$latest - $earliest <= $clock_skew_limit_ps}] ${clock}_skew \
-    [format "%s, %.1f ps over %d registers, insertion delay %.1f ps (%s) to %.1f ps (%s), mean %.1f ps, limit %d ps" \
-      $corner [expr {$latest - $earliest}] $count $earliest $first $latest $last $mean $clock_skew_limit_ps]
+  result [expr {$offset <= $limit}] ${clock}_skew \
+    [format "%s, %.1f ps from the mean at most, limit %.1f ps; skew %.1f ps over %d registers, insertion delay %.1f ps (%s) to %.1f ps (%s), mean %.1f ps" \
+      $corner $offset $limit [expr {$latest - $earliest}] $count $earliest $first $latest $last $mean]
 }
 
 if {[dict size $means] == 2} {

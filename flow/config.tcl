@@ -48,6 +48,20 @@ proc corner_libs {corner} {
 set slow_libs    [corner_libs SS]
 set fast_libs    [corner_libs FF]
 
+# The technology LEF gives the cuts no resistance, so extraction would take
+# every via as a short. Each cut layer gets the platform's figure (kohm in
+# its RC script, ohm in the database) before a routed design is extracted.
+proc set_cut_resistance {} {
+  global platform_dir
+  set script [open $platform_dir/setRC.tcl]
+  foreach line [split [read $script] \n] {
+    if {[regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kohm]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kohm * 1000.0}]
+    }
+  }
+  close $script
+}
+
 # ============================================================================
 # Synthesis
 # ============================================================================
@@ -109,7 +123,16 @@ set hold_delay_cells     {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_
 set clock_root_buffer    BUFx24_ASAP7_75t_L
 set clock_buffers        {BUFx12_ASAP7_75t_L}
 set clock_balance_buffer BUFx4_ASAP7_75t_L
+set macro_clock_buffer   BUFx12_ASAP7_75t_L
 set clock_balance_step_ps 20
 set macro_clock_names    {clk rclk wclk}
 set setup_margin_ps      10
 set hold_margin_ps       5
+
+# Repair aims at 80% of the Liberty slew limit. Two data pins that the
+# routed repair left under 320 ps read 364 and 372 ps in sign-off.
+set slew_margin_pct      20
+
+# The ECO's own extraction saw a hold endpoint met within its 5 ps margin
+# that sign-off read at -7.3 ps, so the routed repair keeps 15 ps.
+set eco_hold_margin_ps   15

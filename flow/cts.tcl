@@ -63,10 +63,17 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 
 # ============================================================================
-# Macro clock pins on register leaves
+# Macro clock pins on leaf drivers of their own
 # ============================================================================
-# Each macro clock pin joins the ungated leaf net whose driver is nearest to
-# it, so the macro is clocked with the registers around it.
+# Each macro clock pin gets a buffer of its own, fed from the tree two
+# levels above the ungated leaf driver nearest to the pin. A leaf shared by a
+# macro clock pin and registers missed the clock-pin slew limit, and it
+# clocked the macros 10 to 54 ps after the mean register arrival, which cost
+# a hold delay cell on most write-data pins. A BUFx4 fed one level up still
+# landed the macros 28 to 77 ps late, since it takes 100 ps to drive the
+# 25 fF of a macro clock pin at SS. A leaf-size buffer fed two levels up
+# lands the macro clock about one buffer ahead of the registers around it,
+# within the setup slack into the macros.
 proc ungated_leaves {port} {
   set leaves {}
   set front [list [[ord::get_db_block] findNet $port]]
@@ -96,10 +103,10 @@ proc ungated_leaves {port} {
   return $leaves
 }
 
-proc net_driver_location {net} {
+proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
+      return $iterm
     }
   }
   return {}
@@ -107,28 +114,44 @@ proc net_driver_location {net} {
 
 set core_leaves {}
 foreach net [ungated_leaves core_clk] {
-  set location [net_driver_location $net]
-  if {[llength $location]} {
-    lappend core_leaves [list $net {*}$location]
+  set driver [net_driver $net]
+  if {$driver ne "" && [[[$driver getInst] getMaster] getName] ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    lappend core_leaves [list $net $driver {*}[[$driver getInst] getLocation]]
   }
 }
 puts "ungated core_clk leaves: [llength $core_leaves]"
 
+set macro_buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set index 0
 foreach {iterm old_net} $macro_clock_pins {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best {}
   set best_distance 1e12
   foreach leaf $core_leaves {
-    lassign $leaf net x y
+    lassign $leaf net driver x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set best $driver
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "%-45s %-5s on %-30s %6.1f um" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  set parent [[[$best getInst] findITerm A] getNet]
+  set upper  [net_driver $parent]
+  if {$upper ne "" && [string match BUF* [[[$upper getInst] getMaster] getName]]} {
+    set parent [[[$upper getInst] findITerm A] getNet]
+  }
+
+  set buffer [odb::dbInst_create $block $macro_buffer_master macro_clock_buffer_$index]
+  set net    [odb::dbNet_create $block macro_clock_net_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "%-45s %-5s on %-24s fed from %-30s %6.1f um" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$buffer getName] [$parent getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  incr index
 }
 
 # ============================================================================
@@ -183,7 +206,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-repair_design
+repair_design -slew_margin $slew_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_timing -hold  -hold_margin  $hold_margin_ps  -max_buffer_percent 40
 

@@ -34,6 +34,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # once and the same SPEF is read at both corners. Two process corners in one
 # extraction gave cfg_clk 127 ps late and -84 ps of hold, where one SPEF
 # per corner gives 38 ps and -15 ps.
+set_cut_resistance
 define_process_corner -ext_model_index 0 routed
 proc extract_both {} {
   global platform_dir build
@@ -102,38 +103,12 @@ while {[arrival_gap] > $clock_balance_step_ps / 2.0 && [set balance [root_balanc
 puts [format "eco: %d balance buffers removed, cfg_clk minus core_clk at SS %.1f ps" $removed [arrival_gap]]
 
 # ============================================================================
-# Macro clock leaves
-# ============================================================================
-# A leaf that also drives a macro clock pin (25 fF, and 50 fF for a
-# register file's two) left 13 register clock pins above the 60 ps slew
-# limit at TT, up to 106 ps. The driver of each such leaf is doubled.
-set leaf_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-set upsized 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] ni $macro_clock_names} {
-      continue
-    }
-    foreach driver [[$iterm getNet] getITerms] {
-      if {[$driver isOutputSignal] && [[$driver getInst] getMaster] ne $leaf_buffer} {
-        [$driver getInst] swapMaster $leaf_buffer
-        incr upsized
-      }
-    }
-  }
-}
-puts "eco: $upsized macro clock leaf drivers upsized"
-
-# ============================================================================
 # Repair
 # ============================================================================
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-repair_timing -hold  -hold_margin  $hold_margin_ps  -max_buffer_percent 40
+repair_timing -hold  -hold_margin  $eco_hold_margin_ps -max_buffer_percent 40
 
 # repair_timing leaves some input-port paths short of hold (RSZ-0064 with
 # -20.9 ps at seq_cmd_data after global route). Each endpoint that still
@@ -141,7 +116,7 @@ repair_timing -hold  -hold_margin  $hold_margin_ps  -max_buffer_percent 40
 # The endpoints are listed first, since each insertion invalidates the
 # timing paths that find_timing_paths returned.
 set short {}
-foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 2000 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay min -slack_max 5 -group_path_count 2000 -endpoint_path_count 1] {
   lappend short [get_full_name [get_property $path endpoint]] [get_property $path slack]
 }
 set index 0

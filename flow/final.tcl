@@ -28,12 +28,21 @@ write_def $build/8_final.def
 # ============================================================================
 # Reports
 # ============================================================================
+# One extraction read at both corners, as in the ECO
+define_corners slow fast
 foreach lib $slow_libs {
-  read_liberty $lib
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
 }
 set ::clock_tree_built 1
 read_sdc flow/constraints/kva_func.sdc
-define_process_corner -ext_model_index 0 slow
+set_cut_resistance
+define_process_corner -ext_model_index 0 routed
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $reports/final.spef
+read_spef -corner slow $reports/final.spef
+read_spef -corner fast $reports/final.spef
 set report_stage final
 source flow/report.tcl

@@ -46,7 +46,7 @@ report_worst_slack -min
 # Repair on routed wire estimates
 # ============================================================================
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_timing -hold  -hold_margin  $hold_margin_ps  -max_buffer_percent 40
 detailed_placement

@@ -52,7 +52,7 @@ buffer_ports -inputs -outputs -buffer_cell $driver_cell
 # Repair and legalization
 # ============================================================================
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin_pct
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -22,6 +22,12 @@ report_worst_slack -min -digits 1 >> $reports/${report_stage}_summary.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${report_stage}_electrical.txt
 check_setup -verbose > $reports/${report_stage}_check_setup.txt
 
+# Macro clocks, slack at the macros and the free-list loop, once the tree is
+# built and both corners are loaded
+if {$report_stage ni {place}} {
+  source flow/macro_timing.tcl
+}
+
 # Worst slack and endpoints within 100 ps, grouped by the units at both ends
 proc unit_of {pin} {
   set name [get_full_name $pin]

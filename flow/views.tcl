@@ -35,9 +35,9 @@ switch $view {
   }
 
   spef {
-    # The kit has one extraction model, which serves both corners. The via
-    # resistances are the kit's, which the database holds from the flow.
+    # The kit has one extraction model, which serves both corners
     file delete $out/kva_$corner.spef
+    set_cut_resistance
     define_process_corner -ext_model_index 0 $corner
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $out/kva_$corner.spef
