@@ -224,65 +224,87 @@ check-spares:
 # ============================================================================
 # Hand-off views
 # ============================================================================
+# LEVEL names the revision whose GDS, views and picture are made: kva (A0)
+# from BUILD, or kva_a1 (A1) from A1_BUILD. The A1 database is the metal-only
+# ECO of A0's and no stage rule here makes it, so it is taken as it stands.
+LEVEL       ?= kva
+A1_BUILD    ?= build/kva_a1
+LEVEL_BUILD := $(if $(filter kva,$(LEVEL)),$(BUILD),$(if $(filter kva_a1,$(LEVEL)),$(A1_BUILD),$(error LEVEL is kva or kva_a1, not $(LEVEL))))
+LEVEL_LOGS  := $(LEVEL_BUILD)/logs
+LEVEL_ENV   := BUILD_DIR=$(LEVEL_BUILD) LEVEL=$(LEVEL)
+
 # Each view reads the final database and is redone when its key changes. The
 # kit has no layout for either macro, so both stay empty cells in the GDS.
 # The platform's layer map is the one inside its technology file.
 KLAYOUT     ?= klayout
-VIEWS       := $(BUILD)/views
+VIEWS       := $(LEVEL_BUILD)/views
 CELL_GDS    := $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 STREAM      := $(FLOW_HOME)/util/def2stream.py
 GDS_EMPTY   := fakeram_256x64|fakeregfile_128x64
-CORNERS     := slow fast
+CORNERS     := slow typical fast
 MODES       := func shift
-VIEW_INPUTS := $(BUILD)/8_final.odb flow/views.tcl $(CONFIG)
-SPEF_VIEWS  := $(foreach corner,$(CORNERS),$(VIEWS)/kva_$(corner).spef)
-LIB_VIEWS   := $(foreach corner,$(CORNERS),$(VIEWS)/kva_$(corner).lib)
-SDC_VIEWS   := $(foreach mode,$(MODES),$(VIEWS)/kva_$(mode).sdc)
+VIEW_INPUTS := $(LEVEL_BUILD)/8_final.odb flow/views.tcl $(CONFIG)
+SPEF_VIEWS  := $(foreach corner,$(CORNERS),$(VIEWS)/$(LEVEL)_$(corner).spef)
+LIB_VIEWS   := $(foreach corner,$(CORNERS),$(VIEWS)/$(LEVEL)_$(corner).lib)
+SDC_VIEWS   := $(foreach mode,$(MODES),$(VIEWS)/$(LEVEL)_$(mode).sdc)
 
-.PHONY: gds views
+.PHONY: gds views picture
 
-gds:   $(BUILD)/8_final.gds
-views: $(VIEWS)/kva.v $(VIEWS)/kva.lef $(SPEF_VIEWS) $(LIB_VIEWS) $(SDC_VIEWS)
+gds:   $(LEVEL_BUILD)/8_final.gds
+views: $(VIEWS)/$(LEVEL).v $(VIEWS)/$(LEVEL).lef $(SPEF_VIEWS) $(LIB_VIEWS) $(SDC_VIEWS) $(VIEWS)/$(LEVEL)_spares.txt
 
 $(VIEWS):
-	mkdir -p $@
+	mkdir -p $@ $(LEVEL_LOGS) $(LEVEL_BUILD)/reports
 
 # Keys
-$(BUILD)/8_final.gds.key: KEY_EXTRA = $(CELL_GDS) $(STREAM) '$(GDS_EMPTY)'
-$(BUILD)/8_final.gds.key: $(BUILD)/8_final.odb flow/gds.tcl flow/gds.py $(CONFIG) FORCE
+$(LEVEL_BUILD)/8_final.gds.key: KEY_EXTRA = $(CELL_GDS) $(STREAM) '$(GDS_EMPTY)'
+$(LEVEL_BUILD)/8_final.gds.key: $(LEVEL_BUILD)/8_final.odb flow/gds.tcl flow/gds.py $(CONFIG) FORCE | $(VIEWS)
 	$(HASH)
-$(VIEWS)/kva.v.key $(VIEWS)/kva.lef.key: $(VIEW_INPUTS) FORCE | $(VIEWS)
+$(VIEWS)/$(LEVEL).v.key $(VIEWS)/$(LEVEL).lef.key $(VIEWS)/$(LEVEL)_spares.txt.key: $(VIEW_INPUTS) FORCE | $(VIEWS)
 	$(HASH)
 $(addsuffix .key,$(SPEF_VIEWS)): $(VIEW_INPUTS) FORCE | $(VIEWS)
 	$(HASH)
-$(addsuffix .key,$(LIB_VIEWS)): $(VIEWS)/kva_%.lib.key: $(VIEWS)/kva_%.spef $(VIEW_INPUTS) flow/constraints/kva_func.sdc /opt/signoff/sdc.tcl FORCE
+$(addsuffix .key,$(LIB_VIEWS)): $(VIEWS)/$(LEVEL)_%.lib.key: $(VIEWS)/$(LEVEL)_%.spef $(VIEW_INPUTS) flow/constraints/kva_func.sdc /opt/signoff/sdc.tcl FORCE
 	$(HASH)
-$(addsuffix .key,$(SDC_VIEWS)): $(VIEWS)/kva_%.sdc.key: $(SPEF_VIEWS) $(VIEW_INPUTS) flow/constraints/kva_%.sdc /opt/signoff/sdc.tcl FORCE
+
+# The SDC names its reference registers from the slow and fast corners
+$(addsuffix .key,$(SDC_VIEWS)): $(VIEWS)/$(LEVEL)_%.sdc.key: $(VIEWS)/$(LEVEL)_slow.spef $(VIEWS)/$(LEVEL)_fast.spef $(VIEW_INPUTS) flow/constraints/kva_%.sdc /opt/signoff/sdc.tcl FORCE
 	$(HASH)
 
 # The macro list is anchored, so that any other cell without a layout fails
 # the merge
-$(BUILD)/8_final.gds: $(BUILD)/8_final.gds.key
-	$(RUN_OR) flow/gds.tcl > $(LOGS)/8_gds.log 2>&1 || { tail -20 $(LOGS)/8_gds.log; exit 1; }
+$(LEVEL_BUILD)/8_final.gds: $(LEVEL_BUILD)/8_final.gds.key
+	$(LEVEL_ENV) $(RUN_OR) flow/gds.tcl > $(LEVEL_LOGS)/8_gds.log 2>&1 || { tail -20 $(LEVEL_LOGS)/8_gds.log; exit 1; }
 	GDS_ALLOW_EMPTY='^($(GDS_EMPTY))$$' timeout 3600 $(KLAYOUT) -zz -rd design_name=kva \
-	  -rd in_def=$(BUILD)/gds/kva.def -rd in_files='$(CELL_GDS)' -rd seal_file= -rd layer_map= \
-	  -rd tech_file=$(BUILD)/gds/kva.lyt -rd out_file=$(BUILD)/gds/kva.gds \
-	  -r $(STREAM) >> $(LOGS)/8_gds.log 2>&1 || { tail -20 $(LOGS)/8_gds.log; exit 1; }
-	$(PYTHON_EXE) flow/gds.py $(BUILD)/gds/kva.gds $(BUILD)/gds/kva.def '$(GDS_EMPTY)' > $(BUILD)/reports/gds_check.txt 2>&1 || \
-	  { cat $(BUILD)/reports/gds_check.txt; exit 1; }
-	mv $(BUILD)/gds/kva.gds $@
+	  -rd in_def=$(LEVEL_BUILD)/gds/kva.def -rd in_files='$(CELL_GDS)' -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(LEVEL_BUILD)/gds/kva.lyt -rd out_file=$(LEVEL_BUILD)/gds/kva.gds \
+	  -r $(STREAM) >> $(LEVEL_LOGS)/8_gds.log 2>&1 || { tail -20 $(LEVEL_LOGS)/8_gds.log; exit 1; }
+	$(PYTHON_EXE) flow/gds.py $(LEVEL_BUILD)/gds/kva.gds $(LEVEL_BUILD)/gds/kva.def '$(GDS_EMPTY)' > $(LEVEL_BUILD)/reports/gds_check.txt 2>&1 || \
+	  { cat $(LEVEL_BUILD)/reports/gds_check.txt; exit 1; }
+	mv $(LEVEL_BUILD)/gds/kva.gds $@
 
-$(VIEWS)/kva.v: $(VIEWS)/kva.v.key
-	VIEW=netlist $(RUN_OR) flow/views.tcl > $(LOGS)/views_netlist.log 2>&1 || { tail -20 $(LOGS)/views_netlist.log; exit 1; }
+# One session a view, and a timing view one corner a session
+$(VIEWS)/$(LEVEL).v: $(VIEWS)/$(LEVEL).v.key
+	$(LEVEL_ENV) VIEW=netlist $(RUN_OR) flow/views.tcl > $(LEVEL_LOGS)/views_netlist.log 2>&1 || { tail -20 $(LEVEL_LOGS)/views_netlist.log; exit 1; }
 
-$(VIEWS)/kva.lef: $(VIEWS)/kva.lef.key
-	VIEW=lef $(RUN_OR) flow/views.tcl > $(LOGS)/views_lef.log 2>&1 || { tail -20 $(LOGS)/views_lef.log; exit 1; }
+$(VIEWS)/$(LEVEL).lef: $(VIEWS)/$(LEVEL).lef.key
+	$(LEVEL_ENV) VIEW=lef $(RUN_OR) flow/views.tcl > $(LEVEL_LOGS)/views_lef.log 2>&1 || { tail -20 $(LEVEL_LOGS)/views_lef.log; exit 1; }
 
-$(SPEF_VIEWS): $(VIEWS)/kva_%.spef: $(VIEWS)/kva_%.spef.key
-	VIEW=spef CORNER=$* $(RUN_OR) flow/views.tcl > $(LOGS)/views_spef_$*.log 2>&1 || { tail -20 $(LOGS)/views_spef_$*.log; exit 1; }
+$(SPEF_VIEWS): $(VIEWS)/$(LEVEL)_%.spef: $(VIEWS)/$(LEVEL)_%.spef.key
+	$(LEVEL_ENV) VIEW=spef CORNER=$* $(RUN_OR) flow/views.tcl > $(LEVEL_LOGS)/views_spef_$*.log 2>&1 || { tail -20 $(LEVEL_LOGS)/views_spef_$*.log; exit 1; }
 
-$(LIB_VIEWS): $(VIEWS)/kva_%.lib: $(VIEWS)/kva_%.lib.key
-	VIEW=lib CORNER=$* $(RUN_OR) flow/views.tcl > $(LOGS)/views_lib_$*.log 2>&1 || { tail -20 $(LOGS)/views_lib_$*.log; exit 1; }
+$(LIB_VIEWS): $(VIEWS)/$(LEVEL)_%.lib: $(VIEWS)/$(LEVEL)_%.lib.key
+	$(LEVEL_ENV) VIEW=lib CORNER=$* $(RUN_OR) flow/views.tcl > $(LEVEL_LOGS)/views_lib_$*.log 2>&1 || { tail -20 $(LEVEL_LOGS)/views_lib_$*.log; exit 1; }
 
-$(SDC_VIEWS): $(VIEWS)/kva_%.sdc: $(VIEWS)/kva_%.sdc.key
-	VIEW=sdc MODE=$* $(RUN_OR) flow/views.tcl > $(LOGS)/views_sdc_$*.log 2>&1 || { tail -20 $(LOGS)/views_sdc_$*.log; exit 1; }
+$(SDC_VIEWS): $(VIEWS)/$(LEVEL)_%.sdc: $(VIEWS)/$(LEVEL)_%.sdc.key
+	$(LEVEL_ENV) VIEW=sdc MODE=$* $(RUN_OR) flow/views.tcl > $(LEVEL_LOGS)/views_sdc_$*.log 2>&1 || { tail -20 $(LEVEL_LOGS)/views_sdc_$*.log; exit 1; }
+
+# Spare cells of the revision, each free or used by an ECO
+$(VIEWS)/$(LEVEL)_spares.txt: $(VIEWS)/$(LEVEL)_spares.txt.key
+	$(LEVEL_ENV) VIEW=spares $(RUN_OR) flow/views.tcl > $(LEVEL_LOGS)/views_spares.log 2>&1 || { tail -20 $(LEVEL_LOGS)/views_spares.log; exit 1; }
+
+# Placement density beside the signal wiring on M2 to M7, macros and pins in
+# both, drawn from the final database
+picture: $(LEVEL_BUILD)/8_final.odb | $(VIEWS)
+	$(LEVEL_ENV) $(RUN_OR) flow/layout_picture.tcl > $(LEVEL_LOGS)/layout_picture.log 2>&1 || { tail -20 $(LEVEL_LOGS)/layout_picture.log; exit 1; }
+	$(PYTHON_EXE) flow/layout_picture.py $(LEVEL_BUILD)/reports/layout_shapes.txt $(LEVEL_BUILD)/reports/$(LEVEL)_layout.png 800

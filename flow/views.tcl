@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 source flow/config.tcl
 set build  $::env(BUILD_DIR)
+set level  $::env(LEVEL)
 set out    $build/views
 set view   $::env(VIEW)
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
@@ -11,6 +12,10 @@ file mkdir $out
 
 set_thread_count $::env(THREADS)
 read_db $build/8_final.odb
+
+# Every revision keeps the cell name of the database, so that its views
+# replace those of another revision in the chip unchanged
+set cell [[ord::get_db_block] getName]
 
 switch $view {
   netlist {
@@ -27,36 +32,36 @@ switch $view {
         }
       }
     }
-    write_verilog -remove_cells $physical $out/kva.v
+    write_verilog -remove_cells $physical $out/$level.v
   }
 
   lef {
-    write_abstract_lef -bloat_occupied_layers $out/kva.lef
+    write_abstract_lef -bloat_occupied_layers $out/$level.lef
   }
 
   spef {
     # The kit has one extraction model, which serves both corners. The via
     # resistances are the kit's, which the database holds from the flow.
-    file delete $out/kva_$corner.spef
+    file delete $out/${level}_$corner.spef
     define_process_corner -ext_model_index 0 $corner
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $out/kva_$corner.spef
+    write_spef $out/${level}_$corner.spef
 
     # write_spef only warns when nothing was extracted, as from an unrouted
     # database
-    if {![file exists $out/kva_$corner.spef]} {
+    if {![file exists $out/${level}_$corner.spef]} {
       error "no parasitics extracted from $build/8_final.odb"
     }
   }
 
   lib {
-    foreach lib [corner_libs [dict get {slow SS fast FF} $corner]] {
+    foreach lib [corner_libs [dict get {slow SS typical TT fast FF} $corner]] {
       read_liberty $lib
     }
 
     # Parasitics go ahead of the SDC, whose port delays follow the clock
     # arrival at the registers
-    read_spef $out/kva_$corner.spef
+    read_spef $out/${level}_$corner.spef
 
     # The model would count the driving cell of each input into every arc of
     # that port, the clocks too, so the SDC is read with set_driving_cell
@@ -71,9 +76,9 @@ switch $view {
 
     # The arrivals that the SDC asks for leave each net with a reduced model
     # that misses the port loads set later, until the parasitics are read again
-    read_spef $out/kva_$corner.spef
+    read_spef $out/${level}_$corner.spef
     report_parasitic_annotation
-    write_timing_model -library_name kva_$corner -cell_name kva $out/kva_$corner.lib
+    write_timing_model -library_name ${level}_$corner -cell_name $cell $out/${level}_$corner.lib
   }
 
   sdc {
@@ -88,11 +93,64 @@ switch $view {
       }
     }
     foreach name {slow fast} {
-      read_spef -corner $name $out/kva_$name.spef
+      read_spef -corner $name $out/${level}_$name.spef
     }
     set ::clock_tree_built 1
     read_sdc flow/constraints/kva_$mode.sdc
-    write_sdc -no_timestamp $out/kva_$mode.sdc
+    write_sdc -no_timestamp $out/${level}_$mode.sdc
+  }
+
+  spares {
+    # A spare is free while its inputs, but for clock and scan, sit on its
+    # cluster's tie net and its output drives nothing outside its cluster. A
+    # spare flop's output runs on in its scan chain, so a flop is judged by
+    # its inputs alone.
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set rows  {}
+    set used  0
+    foreach inst [$block getInsts] {
+      if {![regexp {^spare_([0-9]+)_} [$inst getName] -> cluster]} {
+        continue
+      }
+      set state free
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {[$iterm isInputSignal]} {
+          if {[[$iterm getMTerm] getName] ni {CLK SE SI} && [$net getName] ne "spare_${cluster}_low"} {
+            set state used
+          }
+        } elseif {[$iterm isOutputSignal] && [[$inst getMaster] findMTerm SI] eq "NULL"} {
+          if {[llength [$net getBTerms]]} {
+            set state used
+          }
+          foreach load [$net getITerms] {
+            if {[$load isInputSignal] && ![string match spare_${cluster}_* [[$load getInst] getName]]} {
+              set state used
+            }
+          }
+        }
+      }
+      incr used [expr {$state eq "used"}]
+      set box [$inst getBBox]
+      lappend rows [list $cluster [$inst getName] [[$inst getMaster] getName] \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] $state]
+    }
+    if {![llength $rows]} {
+      error "no spare cells in $build/8_final.odb"
+    }
+
+    set channel [open $out/${level}_spares.txt w]
+    puts $channel "# $level: [llength $rows] spare cells, $used used, [expr {[llength $rows] - $used}] free"
+    puts $channel [format "%-9s %-20s %-24s %10s %10s  %s" "# cluster" cell master x_um y_um state]
+    foreach row [lsort -dictionary -index 1 $rows] {
+      puts $channel [format "%-9s %-20s %-24s %10.3f %10.3f  %s" {*}$row]
+    }
+    close $channel
+    puts "spares: [llength $rows] cells, $used used"
   }
 
   default {
