@@ -308,3 +308,21 @@ $(VIEWS)/$(LEVEL)_spares.txt: $(VIEWS)/$(LEVEL)_spares.txt.key
 picture: $(LEVEL_BUILD)/8_final.odb | $(VIEWS)
 	$(LEVEL_ENV) $(RUN_OR) flow/layout_picture.tcl > $(LEVEL_LOGS)/layout_picture.log 2>&1 || { tail -20 $(LEVEL_LOGS)/layout_picture.log; exit 1; }
 	$(PYTHON_EXE) flow/layout_picture.py $(LEVEL_BUILD)/reports/layout_shapes.txt $(LEVEL_BUILD)/reports/$(LEVEL)_layout.png 800
+
+# ============================================================================
+# Layout XOR of A1 against A0
+# ============================================================================
+# A1 is a metal-only ECO, so every layer below V1 must equal A0's, flat. The
+# layer numbers come from the kit's layer properties and the stack from its
+# technology LEF. Both GDS files are judged as they stand.
+XOR_REFERENCE    ?= $(BUILD)/8_final.gds
+XOR_REVISION     ?= $(A1_BUILD)/8_final.gds
+LAYER_PROPERTIES := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+TECH_LEF         := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+.PHONY: check-xor
+
+check-xor:
+	@mkdir -p $(LOGS)
+	timeout 3600 $(PYTHON_EXE) flow/check_xor.py $(XOR_REFERENCE) $(XOR_REVISION) $(LAYER_PROPERTIES) $(TECH_LEF) 2>&1 | \
+	  tee $(LOGS)/check_xor.log | grep -E '^(PASS|FAIL|XOR)'; grep -q '^XOR PASS' $(LOGS)/check_xor.log
