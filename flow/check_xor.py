@@ -59,7 +59,10 @@ if not compared or not skipped:
 layouts = []
 for path in (reference_file, revision_file):
     layout = db.Layout()
-    layout.read(path)
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        sys.exit(f"XOR ERROR: {error}")
     tops = layout.top_cells()
     if len(tops) != 1:
         sys.exit(f"XOR ERROR: {path} has {len(tops)} top cells")
