@@ -1,0 +1,560 @@
+# ----------------------------------------------------------------------------
+# kva_a1_bench.patch  Revision A1 reference model and directed tests
+# ----------------------------------------------------------------------------
+diff --git a/model/kva_ref_pkg.sv b/model/kva_ref_pkg.sv
+index 9e4aa84..b6cf633 100644
+--- a/model/kva_ref_pkg.sv
++++ b/model/kva_ref_pkg.sv
+@@ -13,6 +13,7 @@ package kva_ref_pkg;
+   localparam int     MAX_TOKENS      = 8192;
+   localparam longint NEVER           = 64'h7fff_ffff_ffff_ffff;
+   localparam int     LEVEL_SLACK     = 8;
++  localparam int     LOW_RESET       = 64;
+ 
+   localparam int OP_APPEND  = 1;
+   localparam int OP_FORK    = 2;
+@@ -172,6 +173,7 @@ package kva_ref_pkg;
+     kva_ref_page    owner[PAGES];
+     int             live_pages;
+     int             page_serial;
++    int             low_threshold = LOW_RESET;
+ 
+     // Commands
+     kva_ref_command inflight[$];
+@@ -188,6 +190,11 @@ package kva_ref_pkg;
+     longint         refusals;
+     longint         completions;
+ 
++    // A new-sequence append parked by the low flag is retried whenever a page
++    // is free, and each retry counts a refusal. REFUSALS is then only bounded
++    // below until no such append is left.
++    bit             refusals_open;
++
+     function new();
+       reset();
+     endfunction
+@@ -216,6 +223,7 @@ package kva_ref_pkg;
+       copies             = 0;
+       refusals           = 0;
+       completions        = 0;
++      refusals_open      = stalled_count() != 0;
+     endfunction
+ 
+     function int free_count();
+@@ -230,6 +238,24 @@ package kva_ref_pkg;
+       return parked_list.size();
+     endfunction
+ 
++    function bit low();
++      return free_count() < low_threshold;
++    endfunction
++
++    // Parked appends that a retry would park again for the low flag
++    function int stalled_count();
++      int count = 0;
++      if (free_count() == 0 || !low()) return 0;
++      foreach (parked_list[index]) if (length[parked_list[index].sequence_id] == 0) count++;
++      return count;
++    endfunction
++
++    // The configuration domain keeps the threshold through a core reset
++    function void set_threshold(int value, longint cycle);
++      low_threshold = value;
++      resume_parked(cycle);
++    endfunction
++
+     // ------------------------------------------------------------------------
+     // Pages
+     // ------------------------------------------------------------------------
+@@ -381,7 +407,10 @@ package kva_ref_pkg;
+     endfunction
+ 
+     // Continues an append: copy-on-write first, then one page per new block.
+-    // Stops and parks when the pool is empty.
++    // Stops and parks when the pool is empty, or when the low flag refuses a
++    // page to a sequence that was empty as the append entered the engine. A
++    // sequence that has blocks by then is running on its retry, which is
++    // taken at once.
+     function void grow(kva_ref_command command, longint cycle);
+       int sequence_id = command.sequence_id;
+       if (command.cow_needed && !command.cow_done) begin
+@@ -405,6 +434,15 @@ package kva_ref_pkg;
+           park(command);
+           return;
+         end
++        if (command.new_sequence && low()) begin
++          if (block == 0) begin
++            refusals_open = 1;
++            park(command);
++            return;
++          end
++          refusals++;
++          command.new_sequence = 0;
++        end
+         void'(set_entry(sequence_id, block, take_page(command), cycle, command));
+       end
+       length[sequence_id] = command.target_length;
+@@ -424,6 +462,10 @@ package kva_ref_pkg;
+       foreach (waiting[index]) begin
+         kva_ref_command command = waiting[index];
+         if (free_count() == 0) break;
++        if (length[command.sequence_id] == 0 && low()) begin
++          refusals_open = 1;
++          continue;
++        end
+         unpark(command);
+         // A resumed append enters the grow engine again, and its pages count
+         // as new-sequence pages only when the sequence is still empty.
+@@ -599,6 +641,7 @@ package kva_ref_pkg;
+       command.copy_version.from_cycle = cycle + 1;
+       copies++;
+       drop_reference(command.copy_source, command);
++      resume_parked(cycle);
+       return 1;
+     endfunction
+ 
+diff --git a/tb/kva_tb.sv b/tb/kva_tb.sv
+index 8505a17..ee80ac5 100644
+--- a/tb/kva_tb.sv
++++ b/tb/kva_tb.sv
+@@ -609,6 +609,14 @@ module kva_tb;
+     wait_cycles(4);
+   endtask
+ 
++  task automatic wait_commands(int limit);
++    int waited = 0;
++    while (command_queue.size() != 0 || command_holding || !model.quiet()) begin
++      @(posedge core_clk);
++      if (++waited > limit) fail($sformatf("commands not drained within %0d cycles", limit));
++    end
++  endtask
++
+   function automatic void set_lanes(int mode);
+     for (int lane = 0; lane < LANE_COUNT; lane++) lane_mode[lane] = mode;
+   endfunction
+@@ -815,7 +823,14 @@ module kva_tb;
+   task automatic axi_write(input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobe, input int mode,
+                            output bit [1:0] response, output bit aborted);
+     bit [31:0] unused;
++    bit [11:0] threshold;
+     axi_transfer(1, address, data, strobe, mode, unused, response, aborted);
++    if (address == REG_LOW_THRESHOLD && !aborted && response == OKAY) begin
++      threshold = model.low_threshold;
++      if (strobe[0]) threshold[7:0]  = data[7:0];
++      if (strobe[1]) threshold[11:8] = data[11:8];
++      model.set_threshold(threshold, cycle);
++    end
+   endtask
+ 
+   task automatic read_register(input bit [11:0] address, output bit [31:0] data);
+@@ -862,13 +877,29 @@ module kva_tb;
+     expect_register(REG_COPIES, copies_seen, {where, ": COPIES"});
+     expect_register(REG_PAGE_ALLOCATIONS, model.allocations, {where, ": PAGE_ALLOCATIONS"});
+     expect_register(REG_PAGE_RELEASES, model.releases, {where, ": PAGE_RELEASES"});
+-    expect_register(REG_REFUSALS, model.refusals, {where, ": REFUSALS"});
++    check_refusals(where);
+     if (with_new_sequences) expect_register(REG_NEW_SEQUENCES, model.new_sequence_pages, {where, ": NEW_SEQUENCES"});
+     read_register(REG_CACHE_HITS, hits);
+     if (hits > translations_seen - faults_seen)
+       fail($sformatf("%s: CACHE_HITS %0d above the %0d translations without fault", where, hits, translations_seen - faults_seen));
+   endtask
+ 
++  // Retries of a stalled new-sequence append are counted as they happen, so
++  // after them REFUSALS is checked against the parks as a lower bound, and the
++  // value read becomes the model's count.
++  task automatic check_refusals(string where);
++    bit [31:0] refusals;
++    if (!model.refusals_open) begin
++      expect_register(REG_REFUSALS, model.refusals, {where, ": REFUSALS"});
++      return;
++    end
++    read_register(REG_REFUSALS, refusals);
++    if (refusals < model.refusals)
++      fail($sformatf("%s: REFUSALS %0d, below the %0d parks and retries seen", where, refusals, model.refusals));
++    model.refusals = refusals;
++    if (model.stalled_count() == 0) model.refusals_open = 0;
++  endtask
++
+   task automatic check_free_count(string where);
+     expect_register(REG_FREE_COUNT, model.free_count(), {where, ": FREE_COUNT"});
+   endtask
+@@ -906,6 +937,7 @@ module kva_tb;
+     #(drive_ns + offset_ns);
+     cfg_rst_n = 0;
+     if (trace) note("cfg_rst_n falls");
++    model.set_threshold(LOW_RESET, cycle);
+     #(2.0 * period_ns - drive_ns - offset_ns - period_ns / 50.0);
+     check_cfg_closed("just before the first cfg_clk edge after cfg_rst_n fell");
+     #(2.0 * period_ns * cycles_low - (2.0 * period_ns - drive_ns - offset_ns - period_ns / 50.0));
+@@ -954,7 +986,9 @@ module kva_tb;
+     int tokens;
+     if (kind < 45) begin
+       tokens = random.chance(80) ? random.range(1, 200) : random.range(1, 1200);
+-      if (model.live_pages + blocks_of(tokens) + 1 > pool_guard) begin
++      // An empty sequence would stall while the pool is low, and the ports
++      // do not show when its retry runs once the flag clears.
++      if (model.live_pages + blocks_of(tokens) + 1 > pool_guard || (model.length[sequence_id] == 0 && model.low())) begin
+         void'(send(OP_RELEASE, sequence_id, 0, 0, fence));
+         return;
+       end
+@@ -1454,6 +1488,10 @@ module kva_tb;
+   task automatic test_exhaust();
+     int ids[8];
+ 
++    // The low flag is set only on an empty pool, where a page is refused to
++    // every append, so these parks are those of revision A0
++    write_register(REG_LOW_THRESHOLD, 1);
++
+     // Every page taken
+     for (int sequence_id = 0; sequence_id < 16; sequence_id++) void'(send(OP_APPEND, sequence_id, 0, 120 * TOKENS_PER_PAGE));
+     void'(send(OP_APPEND, 16, 0, 125 * TOKENS_PER_PAGE));
+@@ -1529,6 +1567,130 @@ module kva_tb;
+     cow_parks();
+     park_each_sequence();
+     check_counters("after exhaustion");
++    low_pool_stall();
++  endtask
++
++  // Appends to empty sequences take pages until free_pages are left, the
++  // low flag being kept to an empty pool meanwhile
++  task automatic fill_to(int free_pages, int first_sequence);
++    int sequence_id = first_sequence;
++    int pages;
++    write_register(REG_LOW_THRESHOLD, 1);
++    wait_quiet(8000);
++    pages = model.free_count() - free_pages;
++    while (pages > 0) begin
++      void'(send(OP_APPEND, sequence_id++, 0, (pages > BLOCKS ? BLOCKS : pages) * TOKENS_PER_PAGE));
++      pages -= BLOCKS;
++    end
++    wait_quiet(8000);
++    expect_register(REG_FREE_COUNT, free_pages, "pool filled to its mark");
++  endtask
++
++  // ==========================================================================
++  // Revision A1: new sequences stall while the pool is low
++  // ==========================================================================
++  task automatic low_pool_stall();
++    int        ids[8];
++    int        fresh[4] = '{100, 101, 102, 106};
++    int        stalled[4];
++    bit [31:0] new_before;
++    bit [31:0] refusals_before;
++    bit [31:0] refusals_first;
++    bit [31:0] refusals_second;
++
++    release_all();
++    write_register(REG_LOW_THRESHOLD, 1);
++    write_register(REG_STATUS, 32'h4);
++    build(90, 100);
++    run_command(OP_FORK, 91, 90, 100, ST_OK, "fork 90->91");
++    build(92, 3 * TOKENS_PER_PAGE);
++
++    // A new sequence that meets the threshold parks once, with the blocks it
++    // has, and goes on as a running sequence
++    fill_to(100, 0);
++    write_register(REG_LOW_THRESHOLD, 64);
++    expect_register(REG_STATUS, 32'h1, "100 free pages, threshold 64");
++    read_register(REG_NEW_SEQUENCES, new_before);
++    read_register(REG_REFUSALS, refusals_before);
++    run_command(OP_APPEND, 103, 0, 50 * TOKENS_PER_PAGE, ST_OK, "new sequence across the threshold");
++    wait_quiet(1000);
++    expect_register(REG_NEW_SEQUENCES, new_before + 37, "NEW_SEQUENCES: pages down to 63 free");
++    expect_register(REG_REFUSALS, refusals_before + 1, "REFUSALS: one park at the threshold");
++    expect_register(REG_FREE_COUNT, 50, "every block of the crossing append");
++    expect_register(REG_STATUS, 32'h7, "low and exhausted after the crossing");
++    write_register(REG_STATUS, 32'h4);
++    expect_register(REG_STATUS, 32'h3, "low, 50 free pages");
++    sweep(103);
++
++    // New sequences park and retry, running ones go on beside them
++    stalled[0] = send(OP_APPEND, fresh[0], 0, TOKENS_PER_PAGE);
++    ids[0]     = send(OP_APPEND, 92, 0, 2 * TOKENS_PER_PAGE);
++    stalled[1] = send(OP_APPEND, fresh[1], 0, 3 * TOKENS_PER_PAGE);
++    ids[1]     = send(OP_APPEND, 91, 0, 10);
++    stalled[2] = send(OP_APPEND, fresh[2], 0, 1);
++    ids[2]     = send(OP_FORK, 104, 92, 3 * TOKENS_PER_PAGE);
++    stalled[3] = send(OP_APPEND, fresh[3], 0, 2 * TOKENS_PER_PAGE);
++    expect_status(ids[0], ST_OK, "append to a running sequence while low");
++    expect_status(ids[1], ST_OK, "copy-on-write append while low");
++    expect_status(ids[2], ST_OK, "fork while low");
++    if (done_cycle[ids[1]] <= copy_cycle) fail("copy-on-write append while low completed before its copy");
++    expect_parked(stalled[0], "new sequence while low");
++    foreach (fresh[index])
++      if (done_cycle.exists(stalled[index])) fail($sformatf("append to new seq %0d completed while low", fresh[index]));
++    expect_register(REG_STATUS, 32'h7, "low and exhausted with new sequences parked");
++    expect_register(REG_FREE_COUNT, 47, "pages of the running appends only");
++    read_register(REG_REFUSALS, refusals_first);
++    if (refusals_first < model.refusals)
++      fail($sformatf("REFUSALS %0d with four new sequences parked, expected at least %0d", refusals_first, model.refusals));
++    wait_cycles(300);
++    read_register(REG_REFUSALS, refusals_second);
++    if (refusals_second <= refusals_first)
++      fail($sformatf("REFUSALS held at %0d while parked new sequences met free pages, expected a count for each retry",
++                     refusals_second));
++    note($sformatf("REFUSALS rose by %0d over about 300 cycles of retries", refusals_second - refusals_first));
++    write_register(REG_STATUS, 32'h4);
++    wait_cycles(100);
++    expect_register(REG_STATUS, 32'h7, "exhausted set again by a retry");
++    run_command(OP_APPEND, 92, 0, 20, ST_OK, "second append to a running sequence while low");
++
++    // A stalled sequence answers BUSY, and CANCELLED to its release
++    run_command(OP_APPEND, fresh[0], 0, 5, ST_BUSY, "append to a stalled sequence");
++    run_command(OP_FORK, 105, fresh[1], 64, ST_BUSY, "fork from a stalled sequence");
++    run_command(OP_FORK, fresh[0], 92, 64, ST_BUSY, "fork into a stalled sequence");
++    sweep(fresh[0], 2);
++    sweep(fresh[1], 4);
++    run_command(OP_RELEASE, fresh[2], 0, 0, ST_OK, "release of a stalled sequence");
++    if (done_status[stalled[2]] != ST_CANCELLED)
++      fail($sformatf("stalled append completed %s, expected CANCELLED", status_name(done_status[stalled[2]])));
++
++    // A lower threshold clears the flag, and the stalled appends complete
++    write_register(REG_LOW_THRESHOLD, 32);
++    foreach (fresh[index])
++      if (index != 2) expect_status(stalled[index], ST_OK, $sformatf("append to seq %0d after the flag cleared", fresh[index]));
++    wait_quiet(2000);
++    expect_register(REG_FREE_COUNT, 40, "stalled appends took their pages");
++    read_register(REG_REFUSALS, refusals_first);
++    wait_cycles(200);
++    expect_register(REG_REFUSALS, refusals_first, "REFUSALS steady with nothing stalled");
++    expect_register(REG_STATUS, 32'h5, "not low, exhausted");
++    write_register(REG_STATUS, 32'h4);
++    expect_register(REG_STATUS, 32'h1, "exhausted cleared");
++    for (int index = 0; index < 4; index++) if (index != 2) sweep(fresh[index]);
++
++    // A release clears the flag
++    write_register(REG_LOW_THRESHOLD, 64);
++    ids[0] = send(OP_APPEND, fresh[2], 0, 2 * TOKENS_PER_PAGE);
++    expect_parked(ids[0], "new sequence while low again");
++    ids[1] = send(OP_RELEASE, 0, 0, 0);
++    expect_status(ids[1], ST_OK, "release of 128 pages");
++    expect_status(ids[0], ST_OK, "stalled append after a release");
++    wait_quiet(2000);
++    expect_register(REG_FREE_COUNT, 40 + 128 - 2, "pool after the release");
++    sweep(fresh[2]);
++    check_free_count("after the low-pool stall");
++    check_counters("after the low-pool stall");
++    if (model.refusals_open) fail("model: stalled appends left after the low-pool stall");
++    release_all();
+   endtask
+ 
+   // Appends to empty sequences from first_sequence on take every free page
+@@ -1757,6 +1919,8 @@ module kva_tb;
+     int order[$];
+     int parent = 0;
+ 
++    count_saturation();
++
+     for (int round = 0; round < 3; round++) begin
+       build(parent, 100);
+       for (int child = 1; child < 128; child++) void'(send(OP_FORK, child, parent, round == 2 ? 64 : 100));
+@@ -1817,6 +1981,152 @@ module kva_tb;
+     check_counters("after counts");
+   endtask
+ 
++  // ==========================================================================
++  // Reference-count backdoor
++  // ==========================================================================
++  // Through the ports a page holds at most 128 references, one a sequence,
++  // so the saturation tests preload stored counts (references minus one) in
++  // the model of the count macro. Only at quiescence, since the count
++  // pipeline may hold a bypassed copy for two cycles after an operation.
++  function automatic bit [63:0] count_word(int page);
++    if (page[3]) return dut.u_alloc.g_count[1].u_count.u_macro.memory[page[10:4]];
++    return dut.u_alloc.g_count[0].u_count.u_macro.memory[page[10:4]];
++  endfunction
++
++  function automatic int peek_count(int page);
++    bit [63:0] word = count_word(page);
++    return int'(word[page[2:0]*8 +: 8]);
++  endfunction
++
++  function automatic void poke_count(int page, int stored);
++    bit [63:0] word = count_word(page);
++    word[page[2:0]*8 +: 8] = stored[7:0];
++    if (page[3]) dut.u_alloc.g_count[1].u_count.u_macro.memory[page[10:4]] = word;
++    else dut.u_alloc.g_count[0].u_count.u_macro.memory[page[10:4]] = word;
++  endfunction
++
++  // ==========================================================================
++  // Revision A1: count saturation and STATUS bit 3
++  // ==========================================================================
++  task automatic count_saturation();
++    int page;
++    int id;
++
++    build(0, 40);
++    sweep(0);
++    page = model.page_of(0, 0);
++    if (page < 0) fail("page of seq 0 block 0 not seen");
++    expect_register(REG_STATUS, 32'h1, "STATUS before the preload");
++
++    // 255 references preloaded; the first fork reaches 256, the second saturates
++    poke_count(page, 254);
++    run_command(OP_FORK, 1, 0, 40, ST_OK, "fork to 256 references");
++    wait_quiet(200);
++    expect_register(REG_STATUS, 32'h1, "no saturation at 256 references");
++    if (peek_count(page) != 255) fail($sformatf("stored count %0d at 256 references, expected 255", peek_count(page)));
++    run_command(OP_FORK, 2, 0, 40, ST_OK, "fork past 256 references");
++    wait_quiet(200);
++    expect_register(REG_STATUS, 32'h9, "saturation flag after a fork past 256 references");
++    if (peek_count(page) != 255) fail($sformatf("stored count %0d after saturation, expected 255", peek_count(page)));
++
++    // Held by writes of 0 and of other bits, and by a write with byte 0 off
++    wait_cycles(300);
++    expect_register(REG_STATUS, 32'h9, "saturation flag held");
++    write_register(REG_STATUS, 32'h0);
++    expect_register(REG_STATUS, 32'h9, "saturation flag kept by a write of 0");
++    write_register(REG_STATUS, 32'hFFFF_FFF7);
++    expect_register(REG_STATUS, 32'h9, "saturation flag kept by a write of 1 to every other bit");
++    write_register(REG_STATUS, 32'h8, 4'b1110);
++    expect_register(REG_STATUS, 32'h9, "saturation flag kept with byte strobe 0 low");
++
++    // Still shared, so an append to the partial block copies it
++    id = send(OP_APPEND, 2, 0, 5);
++    expect_status(id, ST_OK, "append to a saturated shared page");
++    if (done_cycle[id] <= copy_cycle) fail("append to a saturated page completed without a copy");
++    if (copy_source_seen != page) fail($sformatf("copy source %0d, expected the saturated page %0d", copy_source_seen, page));
++    wait_quiet(200);
++    if (peek_count(page) != 254) fail($sformatf("stored count %0d after the copy, expected 254", peek_count(page)));
++
++    write_register(REG_STATUS, 32'h8, 4'b0001, WRITE_W_FIRST);
++    expect_register(REG_STATUS, 32'h1, "saturation flag cleared by a write of 1");
++    wait_cycles(100);
++    expect_register(REG_STATUS, 32'h1, "saturation flag stays clear");
++    for (int sequence_id = 0; sequence_id < 3; sequence_id++) sweep(sequence_id);
++
++    clear_meets_overflow(page);
++    saturation_resets(page);
++  endtask
++
++  // A fork past the limit is sent at each offset around a write that clears
++  // bit 3. The ports show which offsets keep the bit, not the offset whose
++  // overflow falls on the clearing edge, so the bit must be lost up to one
++  // offset and kept from the next on, with an overflow on the clearing edge
++  // on the kept side.
++  task automatic clear_meets_overflow(int page);
++    bit [31:0] status;
++    bit        kept[40];
++    int        first_kept = -1;
++
++    poke_count(page, 255);
++    for (int offset = 0; offset < 40; offset++) begin
++      int id;
++      @(posedge cfg_clk);
++      fork
++        begin
++          wait_cycles(24);
++          write_register(REG_STATUS, 32'h8);
++        end
++        begin
++          wait_cycles(offset);
++          id = send(OP_FORK, 10 + offset, 0, 40);
++        end
++      join
++      expect_status(id, ST_OK, $sformatf("fork past the limit at offset %0d", offset));
++      wait_quiet(200);
++      read_register(REG_STATUS, status);
++      kept[offset] = status[3];
++      if (status != 32'h1 && status != 32'h9) fail($sformatf("STATUS %h after a clear beside a fork at offset %0d", status, offset));
++      if (status[3]) begin
++        write_register(REG_STATUS, 32'h8);
++        expect_register(REG_STATUS, 32'h1, "saturation flag cleared after the offset");
++      end
++      if (first_kept < 0 && status[3]) first_kept = offset;
++      if (first_kept >= 0 && !status[3])
++        fail($sformatf("saturation flag lost at offset %0d after being kept at offset %0d", offset, first_kept));
++    end
++    if (first_kept <= 0) fail($sformatf("saturation flag %s at every offset around the clear", first_kept < 0 ? "lost" : "kept"));
++    note($sformatf("saturation flag kept from fork offset %0d on", first_kept));
++    if (peek_count(page) != 255) fail($sformatf("stored count %0d after the offsets, expected 255", peek_count(page)));
++    poke_count(page, model.refs_of(0, 0) - 1);
++    sweep(10);
++    sweep(49);
++  endtask
++
++  // Bit 3 is core state: kept by a configuration reset, 0 while the core
++  // is in reset and cleared by it
++  task automatic saturation_resets(int page);
++    poke_count(page, 255);
++    run_command(OP_FORK, 60, 0, 40, ST_OK, "fork past the limit before the resets");
++    wait_quiet(200);
++    expect_register(REG_STATUS, 32'h9, "saturation flag before the resets");
++    poke_count(page, model.refs_of(0, 0) - 1);
++    cfg_reset_pulse(period_ns * 0.3, 2);
++    expect_register(REG_STATUS, 32'h9, "saturation flag kept by a configuration reset");
++    fork
++      core_reset_pulse(period_ns * 0.4, 160);
++      begin
++        wait_cycles(4);
++        expect_register(REG_STATUS, 32'h0, "STATUS during a core reset with the saturation flag set");
++        if (core_rst_n) fail("register read outlasted the core reset; lengthen it");
++      end
++    join
++    wait_core_open();
++    expect_register(REG_STATUS, 32'h1, "saturation flag cleared by the core reset");
++    sweep(0);
++    check_free_count("after the core reset");
++    check_counters("after the core reset");
++  endtask
++
+   // Pops and pushes a few slots apart, around all four free-list macros
+   task automatic churn_near_empty();
+     int pages[3] = '{4, 3, 7};
+@@ -1824,6 +2134,9 @@ module kva_tb;
+     int spare;
+     int id;
+ 
++    // New sequences take the last pages, so the low flag is kept to an empty pool
++    write_register(REG_LOW_THRESHOLD, 1);
++
+     foreach (pages[phase]) begin
+       int free_pages = pages[phase];
+       for (int sequence_id = 0; sequence_id < 15; sequence_id++) void'(send(OP_APPEND, sequence_id, 0, MAX_TOKENS));
+@@ -1851,6 +2164,7 @@ module kva_tb;
+       end
+       release_all();
+     end
++    write_register(REG_LOW_THRESHOLD, 64);
+   endtask
+ 
+   // Count updates of one page from sequences that share no name, back to back
+@@ -2226,6 +2540,10 @@ module kva_tb;
+     id = send(OP_APPEND, 5, 0, 8 * TOKENS_PER_PAGE);
+     expect_status(id, ST_OK, "append of 8 new blocks");
+     wait_quiet(500);
++    // The flag rose after the first page, so the new sequence parked once
++    expect_register(REG_STATUS, 32'h7, "low with 2040 free pages, one park at the threshold");
++    expect_register(REG_REFUSALS, 1, "REFUSALS after a new sequence crossed the threshold");
++    write_register(REG_STATUS, 32'h4);
+     expect_register(REG_STATUS, 32'h3, "low with 2040 free pages");
+     write_register(REG_LOW_THRESHOLD, PAGES - 8);
+     expect_register(REG_STATUS, 32'h1, "not low at the threshold");
+@@ -2316,7 +2634,8 @@ module kva_tb;
+     check_counters("after counter traffic");
+     exact_cache_hits();
+ 
+-    // Exhausted flag
++    // Exhausted flag, with the low flag on an empty pool only
++    write_register(REG_LOW_THRESHOLD, 1);
+     id = model.free_count() / 128;
+     for (int sequence_id = 0; sequence_id < id; sequence_id++)
+       void'(send(OP_APPEND, 20 + sequence_id, 0, MAX_TOKENS));
+@@ -2335,6 +2654,7 @@ module kva_tb;
+     wait_quiet(2000);
+     expect_register(REG_REFUSALS, 1, "REFUSALS");
+     check_counters("after exhaustion");
++    write_register(REG_LOW_THRESHOLD, 64);
+ 
+     // Counter clear of one byte lane
+     write_register(REG_COUNTER_CLEAR, 32'h0);
+@@ -2416,6 +2736,9 @@ module kva_tb;
+     write_register(REG_LOW_THRESHOLD, 1000);
+ 
+     for (int round = 0; round < 4; round++) begin
++      // A new sequence still in the grow engine would stall as the threshold
++      // rises, at a cycle the ports do not show, so commands drain first
++      wait_commands(3000);
+       write_register(REG_LOW_THRESHOLD, 4000 + round);
+       axi_ready_delay = 1000;
+       fork
