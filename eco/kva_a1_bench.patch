@@ -114,7 +114,7 @@ index 9e4aa84..b6cf633 100644
      endfunction
  
 diff --git a/tb/kva_tb.sv b/tb/kva_tb.sv
-index 8505a17..ee80ac5 100644
+index 8505a17..f5a91c1 100644
 --- a/tb/kva_tb.sv
 +++ b/tb/kva_tb.sv
 @@ -609,6 +609,14 @@ module kva_tb;
@@ -348,7 +348,7 @@ index 8505a17..ee80ac5 100644
      for (int round = 0; round < 3; round++) begin
        build(parent, 100);
        for (int child = 1; child < 128; child++) void'(send(OP_FORK, child, parent, round == 2 ? 64 : 100));
-@@ -1817,6 +1981,152 @@ module kva_tb;
+@@ -1817,6 +1981,151 @@ module kva_tb;
      check_counters("after counts");
    endtask
  
@@ -429,10 +429,9 @@ index 8505a17..ee80ac5 100644
 +  endtask
 +
 +  // A fork past the limit is sent at each offset around a write that clears
-+  // bit 3. The ports show which offsets keep the bit, not the offset whose
-+  // overflow falls on the clearing edge, so the bit must be lost up to one
-+  // offset and kept from the next on, with an overflow on the clearing edge
-+  // on the kept side.
++  // bit 3, so one offset puts its overflow on the clearing edge. The bit must
++  // be lost up to one offset and kept from the next on. Which of those two
++  // offsets meets the clearing edge does not show at the ports.
 +  task automatic clear_meets_overflow(int page);
 +    bit [31:0] status;
 +    bit        kept[40];
@@ -501,7 +500,7 @@ index 8505a17..ee80ac5 100644
    // Pops and pushes a few slots apart, around all four free-list macros
    task automatic churn_near_empty();
      int pages[3] = '{4, 3, 7};
-@@ -1824,6 +2134,9 @@ module kva_tb;
+@@ -1824,6 +2133,9 @@ module kva_tb;
      int spare;
      int id;
  
@@ -511,7 +510,7 @@ index 8505a17..ee80ac5 100644
      foreach (pages[phase]) begin
        int free_pages = pages[phase];
        for (int sequence_id = 0; sequence_id < 15; sequence_id++) void'(send(OP_APPEND, sequence_id, 0, MAX_TOKENS));
-@@ -1851,6 +2164,7 @@ module kva_tb;
+@@ -1851,6 +2163,7 @@ module kva_tb;
        end
        release_all();
      end
@@ -519,7 +518,7 @@ index 8505a17..ee80ac5 100644
    endtask
  
    // Count updates of one page from sequences that share no name, back to back
-@@ -2226,6 +2540,10 @@ module kva_tb;
+@@ -2226,6 +2539,10 @@ module kva_tb;
      id = send(OP_APPEND, 5, 0, 8 * TOKENS_PER_PAGE);
      expect_status(id, ST_OK, "append of 8 new blocks");
      wait_quiet(500);
@@ -530,7 +529,7 @@ index 8505a17..ee80ac5 100644
      expect_register(REG_STATUS, 32'h3, "low with 2040 free pages");
      write_register(REG_LOW_THRESHOLD, PAGES - 8);
      expect_register(REG_STATUS, 32'h1, "not low at the threshold");
-@@ -2316,7 +2634,8 @@ module kva_tb;
+@@ -2316,7 +2633,8 @@ module kva_tb;
      check_counters("after counter traffic");
      exact_cache_hits();
  
@@ -540,7 +539,7 @@ index 8505a17..ee80ac5 100644
      id = model.free_count() / 128;
      for (int sequence_id = 0; sequence_id < id; sequence_id++)
        void'(send(OP_APPEND, 20 + sequence_id, 0, MAX_TOKENS));
-@@ -2335,6 +2654,7 @@ module kva_tb;
+@@ -2335,6 +2653,7 @@ module kva_tb;
      wait_quiet(2000);
      expect_register(REG_REFUSALS, 1, "REFUSALS");
      check_counters("after exhaustion");
@@ -548,7 +547,7 @@ index 8505a17..ee80ac5 100644
  
      // Counter clear of one byte lane
      write_register(REG_COUNTER_CLEAR, 32'h0);
-@@ -2416,6 +2736,9 @@ module kva_tb;
+@@ -2416,6 +2735,9 @@ module kva_tb;
      write_register(REG_LOW_THRESHOLD, 1000);
  
      for (int round = 0; round < 4; round++) begin
