@@ -1,11 +1,10 @@
 # ----------------------------------------------------------------------------
 # kva_a1_bench.patch  Revision A1 reference model and directed tests
 # ----------------------------------------------------------------------------
-diff --git a/model/kva_ref_pkg.sv b/model/kva_ref_pkg.sv
-index 9e4aa84..b6cf633 100644
+diff -ruN a/model/kva_ref_pkg.sv b/model/kva_ref_pkg.sv
 --- a/model/kva_ref_pkg.sv
 +++ b/model/kva_ref_pkg.sv
-@@ -13,6 +13,7 @@ package kva_ref_pkg;
+@@ -13,6 +13,7 @@
    localparam int     MAX_TOKENS      = 8192;
    localparam longint NEVER           = 64'h7fff_ffff_ffff_ffff;
    localparam int     LEVEL_SLACK     = 8;
@@ -13,7 +12,7 @@ index 9e4aa84..b6cf633 100644
  
    localparam int OP_APPEND  = 1;
    localparam int OP_FORK    = 2;
-@@ -172,6 +173,7 @@ package kva_ref_pkg;
+@@ -172,6 +173,7 @@
      kva_ref_page    owner[PAGES];
      int             live_pages;
      int             page_serial;
@@ -21,7 +20,7 @@ index 9e4aa84..b6cf633 100644
  
      // Commands
      kva_ref_command inflight[$];
-@@ -188,6 +190,11 @@ package kva_ref_pkg;
+@@ -188,6 +190,11 @@
      longint         refusals;
      longint         completions;
  
@@ -33,7 +32,7 @@ index 9e4aa84..b6cf633 100644
      function new();
        reset();
      endfunction
-@@ -216,6 +223,7 @@ package kva_ref_pkg;
+@@ -216,6 +223,7 @@
        copies             = 0;
        refusals           = 0;
        completions        = 0;
@@ -41,7 +40,7 @@ index 9e4aa84..b6cf633 100644
      endfunction
  
      function int free_count();
-@@ -230,6 +238,24 @@ package kva_ref_pkg;
+@@ -230,6 +238,24 @@
        return parked_list.size();
      endfunction
  
@@ -66,7 +65,7 @@ index 9e4aa84..b6cf633 100644
      // ------------------------------------------------------------------------
      // Pages
      // ------------------------------------------------------------------------
-@@ -381,7 +407,10 @@ package kva_ref_pkg;
+@@ -381,7 +407,10 @@
      endfunction
  
      // Continues an append: copy-on-write first, then one page per new block.
@@ -78,7 +77,7 @@ index 9e4aa84..b6cf633 100644
      function void grow(kva_ref_command command, longint cycle);
        int sequence_id = command.sequence_id;
        if (command.cow_needed && !command.cow_done) begin
-@@ -405,6 +434,15 @@ package kva_ref_pkg;
+@@ -405,6 +434,15 @@
            park(command);
            return;
          end
@@ -94,7 +93,7 @@ index 9e4aa84..b6cf633 100644
          void'(set_entry(sequence_id, block, take_page(command), cycle, command));
        end
        length[sequence_id] = command.target_length;
-@@ -424,6 +462,10 @@ package kva_ref_pkg;
+@@ -424,6 +462,10 @@
        foreach (waiting[index]) begin
          kva_ref_command command = waiting[index];
          if (free_count() == 0) break;
@@ -105,7 +104,7 @@ index 9e4aa84..b6cf633 100644
          unpark(command);
          // A resumed append enters the grow engine again, and its pages count
          // as new-sequence pages only when the sequence is still empty.
-@@ -599,6 +641,7 @@ package kva_ref_pkg;
+@@ -599,6 +641,7 @@
        command.copy_version.from_cycle = cycle + 1;
        copies++;
        drop_reference(command.copy_source, command);
@@ -113,11 +112,10 @@ index 9e4aa84..b6cf633 100644
        return 1;
      endfunction
  
-diff --git a/tb/kva_tb.sv b/tb/kva_tb.sv
-index 8505a17..f5a91c1 100644
+diff -ruN a/tb/kva_tb.sv b/tb/kva_tb.sv
 --- a/tb/kva_tb.sv
 +++ b/tb/kva_tb.sv
-@@ -609,6 +609,14 @@ module kva_tb;
+@@ -609,6 +609,14 @@
      wait_cycles(4);
    endtask
  
@@ -132,7 +130,7 @@ index 8505a17..f5a91c1 100644
    function automatic void set_lanes(int mode);
      for (int lane = 0; lane < LANE_COUNT; lane++) lane_mode[lane] = mode;
    endfunction
-@@ -815,7 +823,14 @@ module kva_tb;
+@@ -815,7 +823,14 @@
    task automatic axi_write(input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobe, input int mode,
                             output bit [1:0] response, output bit aborted);
      bit [31:0] unused;
@@ -147,7 +145,7 @@ index 8505a17..f5a91c1 100644
    endtask
  
    task automatic read_register(input bit [11:0] address, output bit [31:0] data);
-@@ -862,13 +877,29 @@ module kva_tb;
+@@ -862,13 +877,29 @@
      expect_register(REG_COPIES, copies_seen, {where, ": COPIES"});
      expect_register(REG_PAGE_ALLOCATIONS, model.allocations, {where, ": PAGE_ALLOCATIONS"});
      expect_register(REG_PAGE_RELEASES, model.releases, {where, ": PAGE_RELEASES"});
@@ -178,7 +176,7 @@ index 8505a17..f5a91c1 100644
    task automatic check_free_count(string where);
      expect_register(REG_FREE_COUNT, model.free_count(), {where, ": FREE_COUNT"});
    endtask
-@@ -906,6 +937,7 @@ module kva_tb;
+@@ -906,6 +937,7 @@
      #(drive_ns + offset_ns);
      cfg_rst_n = 0;
      if (trace) note("cfg_rst_n falls");
@@ -186,7 +184,7 @@ index 8505a17..f5a91c1 100644
      #(2.0 * period_ns - drive_ns - offset_ns - period_ns / 50.0);
      check_cfg_closed("just before the first cfg_clk edge after cfg_rst_n fell");
      #(2.0 * period_ns * cycles_low - (2.0 * period_ns - drive_ns - offset_ns - period_ns / 50.0));
-@@ -954,7 +986,9 @@ module kva_tb;
+@@ -954,7 +986,9 @@
      int tokens;
      if (kind < 45) begin
        tokens = random.chance(80) ? random.range(1, 200) : random.range(1, 1200);
@@ -197,7 +195,7 @@ index 8505a17..f5a91c1 100644
          void'(send(OP_RELEASE, sequence_id, 0, 0, fence));
          return;
        end
-@@ -1454,6 +1488,10 @@ module kva_tb;
+@@ -1507,6 +1541,10 @@
    task automatic test_exhaust();
      int ids[8];
  
@@ -208,7 +206,7 @@ index 8505a17..f5a91c1 100644
      // Every page taken
      for (int sequence_id = 0; sequence_id < 16; sequence_id++) void'(send(OP_APPEND, sequence_id, 0, 120 * TOKENS_PER_PAGE));
      void'(send(OP_APPEND, 16, 0, 125 * TOKENS_PER_PAGE));
-@@ -1529,6 +1567,130 @@ module kva_tb;
+@@ -1582,6 +1620,130 @@
      cow_parks();
      park_each_sequence();
      check_counters("after exhaustion");
@@ -339,19 +337,24 @@ index 8505a17..f5a91c1 100644
    endtask
  
    // Appends to empty sequences from first_sequence on take every free page
-@@ -1757,6 +1919,8 @@ module kva_tb;
+@@ -1810,6 +1972,12 @@
      int order[$];
      int parent = 0;
  
++`ifdef KVA_COUNT_BACKDOOR
 +    count_saturation();
++`else
++    note("count saturation tests left out: they preload counts through the backdoor, built with KVA_COUNT_BACKDOOR only");
++`endif
 +
      for (int round = 0; round < 3; round++) begin
        build(parent, 100);
        for (int child = 1; child < 128; child++) void'(send(OP_FORK, child, parent, round == 2 ? 64 : 100));
-@@ -1817,6 +1981,151 @@ module kva_tb;
+@@ -1871,6 +2039,153 @@
      check_counters("after counts");
    endtask
  
++`ifdef KVA_COUNT_BACKDOOR
 +  // ==========================================================================
 +  // Reference-count backdoor
 +  // ==========================================================================
@@ -496,11 +499,12 @@ index 8505a17..f5a91c1 100644
 +    check_free_count("after the core reset");
 +    check_counters("after the core reset");
 +  endtask
++`endif
 +
    // Pops and pushes a few slots apart, around all four free-list macros
    task automatic churn_near_empty();
      int pages[3] = '{4, 3, 7};
-@@ -1824,6 +2133,9 @@ module kva_tb;
+@@ -1878,6 +2193,9 @@
      int spare;
      int id;
  
@@ -510,15 +514,15 @@ index 8505a17..f5a91c1 100644
      foreach (pages[phase]) begin
        int free_pages = pages[phase];
        for (int sequence_id = 0; sequence_id < 15; sequence_id++) void'(send(OP_APPEND, sequence_id, 0, MAX_TOKENS));
-@@ -1851,6 +2163,7 @@ module kva_tb;
+@@ -1905,6 +2223,7 @@
        end
        release_all();
      end
 +    write_register(REG_LOW_THRESHOLD, 64);
    endtask
  
-   // Count updates of one page from sequences that share no name, back to back
-@@ -2226,6 +2539,10 @@ module kva_tb;
+   // A release streams pages back while an append takes as many, with five to
+@@ -2321,6 +2640,10 @@
      id = send(OP_APPEND, 5, 0, 8 * TOKENS_PER_PAGE);
      expect_status(id, ST_OK, "append of 8 new blocks");
      wait_quiet(500);
@@ -529,7 +533,7 @@ index 8505a17..f5a91c1 100644
      expect_register(REG_STATUS, 32'h3, "low with 2040 free pages");
      write_register(REG_LOW_THRESHOLD, PAGES - 8);
      expect_register(REG_STATUS, 32'h1, "not low at the threshold");
-@@ -2316,7 +2633,8 @@ module kva_tb;
+@@ -2411,7 +2734,8 @@
      check_counters("after counter traffic");
      exact_cache_hits();
  
@@ -539,7 +543,7 @@ index 8505a17..f5a91c1 100644
      id = model.free_count() / 128;
      for (int sequence_id = 0; sequence_id < id; sequence_id++)
        void'(send(OP_APPEND, 20 + sequence_id, 0, MAX_TOKENS));
-@@ -2335,6 +2653,7 @@ module kva_tb;
+@@ -2430,6 +2754,7 @@
      wait_quiet(2000);
      expect_register(REG_REFUSALS, 1, "REFUSALS");
      check_counters("after exhaustion");
@@ -547,7 +551,7 @@ index 8505a17..f5a91c1 100644
  
      // Counter clear of one byte lane
      write_register(REG_COUNTER_CLEAR, 32'h0);
-@@ -2416,6 +2735,9 @@ module kva_tb;
+@@ -2511,6 +2836,9 @@
      write_register(REG_LOW_THRESHOLD, 1000);
  
      for (int round = 0; round < 4; round++) begin
