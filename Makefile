@@ -132,7 +132,7 @@ clean:
 # sign-off command on every check and the project's own checks on the final
 # database. Every check runs whatever the others gave, and the target fails
 # if any of them failed. The verdict is the last line of signoff.log.
-OWN_CHECKS := check-floorplan check-final check-spares check-scan check-xprop
+OWN_CHECKS := check-floorplan check-final check-spares check-scan check-xprop check-properties
 
 .PHONY: signoff
 signoff: final gds views
@@ -209,6 +209,51 @@ check-xprop:
 	  $(CELL_MODELS) $(MACRO_MODELS) > $(LOGS)/check_xprop.log 2>&1 || { tail -20 $(LOGS)/check_xprop.log; exit 1; }
 	timeout 1800 $(VVP) -n $(SIM)/xprop.vvp 2>&1 | tee -a $(LOGS)/check_xprop.log | \
 	  grep -E '^(PASS|FAIL|XPROP|[0-9]+ of|[a-z_]+(\[[0-9]+\])? is)'; grep -q '^XPROP PASS' $(LOGS)/check_xprop.log
+
+# ============================================================================
+# Internal properties
+# ============================================================================
+# The sign-off's bench sees only the ports, so the properties that reach
+# inside the design are bound in by this build of the bench instead. Every
+# bench run of the design description is repeated with them, and a property
+# that fires stops its run with an error.
+VERILATOR       ?= verilator
+PROPERTIES      := tests/properties/kva_properties.sv
+RTL_CELL_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv tb/models/DFFASRHQNx1_ASAP7_75t_R.sv
+BENCH_JSON      := import json; bench = json.load(open("$(DESIGN)"))["bench"]
+BENCH_TOP       := $(shell $(PYTHON) -c '$(BENCH_JSON); print(bench["top"])')
+BENCH_FILES     := $(shell $(PYTHON) -c '$(BENCH_JSON); print(*bench["files"])')
+BENCH_INC       := $(shell $(PYTHON) -c '$(BENCH_JSON); print(*bench["inc"])')
+TIMESCALE       := $(shell $(PYTHON) -c '$(BENCH_JSON); print(bench.get("timescale") or "1ns/1ps")')
+PERIOD_NS       := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN)"))["clocks"][0]["period_ns"])')
+
+.PHONY: check-properties
+
+check-properties: SIM = $(BUILD)/properties
+check-properties:
+	@rm -rf $(SIM) && mkdir -p $(SIM) $(LOGS)
+	@$(PYTHON) -c '$(BENCH_JSON); print(*bench["plusargs"], sep="\n")' > $(SIM)/runs.txt && [ -s $(SIM)/runs.txt ] \
+	  || { echo "FAIL runs: no bench runs in $(DESIGN)"; echo "PROPERTIES FAIL"; exit 1; }
+	@timeout 1800 $(VERILATOR) --binary --timing --assert -j 2 --timescale $(TIMESCALE) \
+	  -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+	  --top-module $(BENCH_TOP) --Mdir $(SIM)/obj -o bench -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE=' \
+	  $(addprefix -I,$(BENCH_INC) $(sort $(dir $(RTL) $(BENCH_FILES)))) \
+	  $(RTL_CELL_MODELS) $(MACRO_MODELS) $(RTL) $(BENCH_FILES) $(PROPERTIES) > $(LOGS)/check_properties.log 2>&1 \
+	  || { tail -20 $(LOGS)/check_properties.log; echo "FAIL build"; echo "PROPERTIES FAIL"; exit 1; }
+	@status=0; \
+	while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | sed 's/^+//; s/ +/,/g'); \
+	  timeout 120 $(SIM)/obj/bench +verilator+seed+1 $$plusargs +period_ns=$(PERIOD_NS) < /dev/null > "$(SIM)/$$name.log" 2>&1; \
+	  code=$$?; \
+	  cat "$(SIM)/$$name.log" >> $(LOGS)/check_properties.log; \
+	  error=$$(grep -m1 -E '%Error|BENCH FAIL' "$(SIM)/$$name.log"); \
+	  last=$$(grep -v '^- ' "$(SIM)/$$name.log" | grep -v '^$$' | tail -1); \
+	  if [ $$code -eq 124 ]; then echo "FAIL $$name: timed out after 120 s"; status=1; \
+	  elif [ -n "$$error" ]; then echo "FAIL $$name: $$error"; status=1; \
+	  elif [ $$code -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then echo "FAIL $$name: exit $$code, last line '$$last'"; status=1; \
+	  else echo "PASS $$name"; fi; \
+	done < $(SIM)/runs.txt; \
+	[ $$status -eq 0 ] && echo "PROPERTIES PASS" || { echo "PROPERTIES FAIL"; exit 1; }
 
 # ============================================================================
 # Spare cells
