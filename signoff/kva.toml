@@ -174,9 +174,14 @@ reason = "the release engine comes first at the invalidate broadcast, and kva_se
 # Mutants
 # ============================================================================
 # Two drawn mutants survive the bench and are held to be unobservable at the
-# ports, for the reasons below. Neither reason is proved, and the bench sees
-# only the ports, because the sign-off does not let a bench reach inside the
-# design, so the internal properties named here are not asserted by it.
+# ports, for the reasons below. Each reason rests on a property inside the
+# design: the page bits of an invalid table entry reach no gather response,
+# lane cache, count update or fork copy, and a free-list word read at the
+# edge of a push into it is replaced in the read-ahead entry by the forwarded
+# page. The bench sees only the ports, because the sign-off does not let a
+# bench reach inside the design, so both properties are asserted by the own
+# check `make check-properties`, which binds them into the RTL and repeats
+# every bench run. Neither property is proved. They hold on those runs only.
 #
 # A bank's merge_write stuck at 1 for one bit of the write data makes a
 # read-clear, and the clear after reset, write that bit of the word register
@@ -342,3 +347,15 @@ build   = "openroad -no_init -exit tests/faults/cfg_leaf_delay.tcl"
 command = "make check-final"
 says    = "FAIL cfg_clk_skew"
 needs   = ["build/kva/8_final.odb"]
+
+[[fault]]
+name    = "push_not_forwarded"
+patch   = "tests/faults/alloc_push_not_forwarded.patch"
+command = "make check-properties"
+says    = "is not marked forwarded in entry"
+
+[[fault]]
+name    = "invalid_entry_cached"
+patch   = "tests/faults/lane_caches_invalid_entry.patch"
+command = "make check-properties"
+says    = "invalid_entry_not_cached"
