@@ -181,7 +181,8 @@ reason = "the release engine comes first at the invalidate broadcast, and kva_se
 # page. The bench sees only the ports, because the sign-off does not let a
 # bench reach inside the design, so both properties are asserted by the own
 # check `make check-properties`, which binds them into the RTL and repeats
-# every bench run. Neither property is proved. They hold on those runs only.
+# every bench run. Neither property is proved, and each is seen to hold only
+# on those runs.
 #
 # A bank's merge_write stuck at 1 for one bit of the write data makes a
 # read-clear, and the clear after reset, write that bit of the word register
