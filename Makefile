@@ -286,3 +286,85 @@ $(LIB_VIEWS): $(VIEWS)/kva_%.lib: $(VIEWS)/kva_%.lib.key
 
 $(SDC_VIEWS): $(VIEWS)/kva_%.sdc: $(VIEWS)/kva_%.sdc.key
 	VIEW=sdc MODE=$* $(RUN_OR) flow/views.tcl > $(LOGS)/views_sdc_$*.log 2>&1 || { tail -20 $(LOGS)/views_sdc_$*.log; exit 1; }
+
+# ============================================================================
+# Revision A1
+# ============================================================================
+# A1 is a metal-only ECO on A0's final database. Its sources are a copy of
+# rtl/, tb/, model/, the interface document and design.json with every
+# eco/kva_a1_*.patch applied, so rtl/ keeps building A0. The patched RTL is
+# synthesized for the equivalence check only, since the layout comes from
+# A0's spares.
+A1_BUILD   ?= build/kva_a1
+A1_BASE    ?= $(BUILD)/8_final.odb
+A1_SRC     := $(A1_BUILD)/src
+A1_LOGS    := $(A1_BUILD)/logs
+A1_PATCHES := $(sort $(wildcard eco/kva_a1_*.patch))
+A1_COPIED  := $(sort $(shell find rtl tb model -type f)) doc/interface.rst $(DESIGN)
+A1_DESIGN  := $(A1_BUILD)/design.json
+A1_ECO     := flow/eco_a1.tcl flow/eco_a1_route.tcl flow/eco_a1_splice.py flow/eco_a1_final.tcl
+
+A1_HASH = @mkdir -p $(A1_LOGS) $(A1_BUILD)/reports && \
+  { sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1; echo $(KEY_EXTRA); } | sha256sum > $@.new && \
+  { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+.PHONY: a1-sources a1-synth a1-eco a1-gds
+
+a1-sources: $(A1_DESIGN)
+a1-synth:   $(A1_BUILD)/1_synth.v
+a1-eco:     $(A1_BUILD)/8_final.odb
+a1-gds:     $(A1_BUILD)/8_final.gds
+
+# Keys
+$(A1_BUILD)/src.key: KEY_EXTRA = $(A1_COPIED) $(A1_PATCHES)
+$(A1_BUILD)/src.key: $(A1_COPIED) $(A1_PATCHES) flow/design_a1.py FORCE
+	$(A1_HASH)
+$(A1_BUILD)/1_synth.key: $(A1_DESIGN) flow/synth.tcl $(CONFIG) FORCE
+	$(A1_HASH)
+$(A1_BUILD)/8_final.key: $(A1_BASE) $(A1_ECO) $(SDC) $(CONFIG) FORCE
+	$(A1_HASH)
+$(A1_BUILD)/8_final.gds.key: KEY_EXTRA = $(CELL_GDS) $(STREAM) '$(GDS_EMPTY)'
+$(A1_BUILD)/8_final.gds.key: $(A1_BUILD)/8_final.odb flow/gds.tcl flow/gds.py $(CONFIG) FORCE
+	$(A1_HASH)
+
+# Sources. The patches apply in name order, and one that fails stops the
+# target.
+$(A1_DESIGN): $(A1_BUILD)/src.key
+	rm -rf $(A1_SRC) && mkdir -p $(A1_SRC)/doc
+	cp -r rtl tb model $(A1_SRC)/
+	cp doc/interface.rst $(A1_SRC)/doc/
+	cp $(DESIGN) $(A1_SRC)/design.json
+	@for patch in $(A1_PATCHES); do \
+	  echo "patch $$patch"; patch -p1 -s -d $(A1_SRC) < $$patch || exit 1; \
+	done
+	$(PYTHON) flow/design_a1.py $(A1_SRC) $@
+
+$(A1_BUILD)/1_synth.v: $(A1_BUILD)/1_synth.key
+	BUILD_DIR=$(A1_BUILD) DESIGN_JSON=$(A1_DESIGN) timeout 3600 $(YOSYS) -c flow/synth.tcl > $(A1_LOGS)/1_synth.log 2>&1 || \
+	  { tail -20 $(A1_LOGS)/1_synth.log; exit 1; }
+
+# ECO in three sessions: the netlist edit on A0's database, the route of the
+# changed nets in a scratch session with every other wire held, and the
+# final database from the patched DEF with that wiring spliced in
+$(A1_BUILD)/8_final.odb: $(A1_BUILD)/8_final.key
+	@rm -rf $(A1_BUILD)/eco && mkdir -p $(A1_BUILD)/eco
+	A1_BUILD=$(A1_BUILD) A1_BASE=$(A1_BASE) $(RUN_OR) flow/eco_a1.tcl > $(A1_LOGS)/8_eco_edit.log 2>&1 || \
+	  { tail -20 $(A1_LOGS)/8_eco_edit.log; exit 1; }
+	A1_BUILD=$(A1_BUILD) $(RUN_OR) flow/eco_a1_route.tcl > $(A1_LOGS)/8_eco_route.log 2>&1 || \
+	  { tail -20 $(A1_LOGS)/8_eco_route.log; exit 1; }
+	$(PYTHON) flow/eco_a1_splice.py $(A1_BUILD)/eco > $(A1_LOGS)/8_eco_splice.log 2>&1 || \
+	  { tail -20 $(A1_LOGS)/8_eco_splice.log; exit 1; }
+	A1_BUILD=$(A1_BUILD) PYTHON=$(PYTHON) $(RUN_OR) flow/eco_a1_final.tcl > $(A1_LOGS)/8_eco_final.log 2>&1 || \
+	  { tail -20 $(A1_LOGS)/8_eco_final.log; exit 1; }
+	@grep -E '^eco_a1:' $(A1_LOGS)/8_eco_edit.log $(A1_LOGS)/8_eco_final.log | cut -d: -f2-
+
+# The same stream-out and check as A0's GDS
+$(A1_BUILD)/8_final.gds: $(A1_BUILD)/8_final.gds.key
+	BUILD_DIR=$(A1_BUILD) $(RUN_OR) flow/gds.tcl > $(A1_LOGS)/8_gds.log 2>&1 || { tail -20 $(A1_LOGS)/8_gds.log; exit 1; }
+	GDS_ALLOW_EMPTY='^($(GDS_EMPTY))$$' timeout 3600 $(KLAYOUT) -zz -rd design_name=kva \
+	  -rd in_def=$(A1_BUILD)/gds/kva.def -rd in_files='$(CELL_GDS)' -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(A1_BUILD)/gds/kva.lyt -rd out_file=$(A1_BUILD)/gds/kva.gds \
+	  -r $(STREAM) >> $(A1_LOGS)/8_gds.log 2>&1 || { tail -20 $(A1_LOGS)/8_gds.log; exit 1; }
+	$(PYTHON_EXE) flow/gds.py $(A1_BUILD)/gds/kva.gds $(A1_BUILD)/gds/kva.def '$(GDS_EMPTY)' > $(A1_BUILD)/reports/gds_check.txt 2>&1 || \
+	  { cat $(A1_BUILD)/reports/gds_check.txt; exit 1; }
+	mv $(A1_BUILD)/gds/kva.gds $@

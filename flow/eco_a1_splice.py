@@ -1,0 +1,121 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# eco_a1_splice.py  Routed A1 nets spliced into the patched DEF
+# ----------------------------------------------------------------------------
+"""Splices the wiring of the A1 nets into the patched DEF, or compares.
+
+Usage: eco_a1_splice.py ECO_FOLDER
+       eco_a1_splice.py --compare PATCHED_DEF FINAL_DEF CHANGED_NETS
+
+The first form takes each changed net's entry from routed.def into
+patched.def and writes spliced.def. The second checks that a final DEF
+holds the patched DEF's components, pins and supplies, and the same wiring
+on every net but the changed ones.
+"""
+import os
+import re
+import sys
+
+ENTRY = re.compile(r"^\s*- (\S+)")
+M1_WIRE = re.compile(r"(ROUTED|NEW) M1 (\d+ )?\( [-\d]+ [-\d]+( [-\d]+)? \) \(|RECT M1|\bM1 .*RECT")
+
+
+def sections(path):
+    """Lines of the file, and each section's entries by name in order."""
+    with open(path) as handle:
+        lines = handle.readlines()
+    found = {}
+    index = 0
+    while index < len(lines):
+        head = re.match(r"^(COMPONENTS|PINS|SPECIALNETS|NETS) \d+ ;", lines[index])
+        if not head:
+            index += 1
+            continue
+        name = head.group(1)
+        start = index
+        entries = {}
+        order = []
+        index += 1
+        while not lines[index].startswith("END " + name):
+            match = ENTRY.match(lines[index])
+            if not match:
+                raise SystemExit(f"{path}:{index + 1}: no entry in {name}")
+            first = index
+            while not lines[index].rstrip().endswith(";"):
+                index += 1
+            index += 1
+            entries[match.group(1)] = lines[first:index]
+            order.append(match.group(1))
+        found[name] = (start, index, entries, order)
+        index += 1
+    return lines, found
+
+
+def read_changed(path):
+    with open(path) as handle:
+        return [line.strip() for line in handle if line.strip()]
+
+
+def splice(folder):
+    changed = read_changed(os.path.join(folder, "changed_nets.txt"))
+    lines, found = sections(os.path.join(folder, "patched.def"))
+    _, routed = sections(os.path.join(folder, "routed.def"))
+    start, end, entries, order = found["NETS"]
+    routed_nets = routed["NETS"][2]
+
+    problems = []
+    for name in changed:
+        entry = routed_nets.get(name)
+        if entry is None:
+            problems.append(f"{name} missing from routed.def")
+            continue
+        text = "".join(entry)
+        connections = len(re.findall(r"\( (?!\d|-|\*)\S+ \S+ \)", text.split("+")[0]))
+        if connections > 1 and "ROUTED" not in text:
+            problems.append(f"{name} has no wiring")
+        if M1_WIRE.search(text):
+            problems.append(f"{name} has wiring on M1")
+        if entries[name][0].split("+")[0] != entry[0].split("+")[0]:
+            problems.append(f"{name} has other pins in routed.def")
+        entries[name] = entry
+    if problems:
+        raise SystemExit("eco_a1_splice: " + "; ".join(problems))
+
+    spliced = lines[:start + 1]
+    for name in order:
+        spliced.extend(entries[name])
+    spliced.extend(lines[end:])
+    with open(os.path.join(folder, "spliced.def"), "w") as handle:
+        handle.writelines(spliced)
+    print(f"eco_a1_splice: {len(changed)} routed nets spliced into {len(order)} nets")
+
+
+def compare(patched_path, final_path, changed_path):
+    changed = set(read_changed(changed_path))
+    _, patched = sections(patched_path)
+    _, final = sections(final_path)
+    failures = 0
+    for name in ("COMPONENTS", "PINS", "SPECIALNETS", "NETS"):
+        before = patched[name][2]
+        after = final[name][2]
+        skip = changed if name == "NETS" else set()
+        differ = [key for key in before if key not in skip and before[key] != after.get(key)]
+        extra = [key for key in after if key not in before]
+        status = "PASS" if not differ and not extra else "FAIL"
+        failures += status == "FAIL"
+        print(f"{status} {name.lower():<12} {len(before) - len(skip & set(before))} held, "
+              f"{len(differ)} differ, {len(extra)} added {differ[:3] + extra[:3]}")
+    return failures
+
+
+def main():
+    if len(sys.argv) == 5 and sys.argv[1] == "--compare":
+        sys.exit(1 if compare(*sys.argv[2:5]) else 0)
+    if len(sys.argv) == 2:
+        splice(sys.argv[1])
+        return
+    sys.exit(__doc__)
+
+
+if __name__ == "__main__":
+    main()
