@@ -297,6 +297,8 @@ $(SDC_VIEWS): $(VIEWS)/kva_%.sdc: $(VIEWS)/kva_%.sdc.key
 # A0's spares.
 A1_BUILD   ?= build/kva_a1
 A1_BASE    ?= $(BUILD)/8_final.odb
+A1_SPEF    ?= $(dir $(A1_BASE))7_3_eco.spef
+A1_BASE_DEF ?= $(basename $(A1_BASE)).def
 A1_SRC     := $(A1_BUILD)/src
 A1_LOGS    := $(A1_BUILD)/logs
 A1_PATCHES := $(sort $(wildcard eco/kva_a1_*.patch))
@@ -321,7 +323,7 @@ $(A1_BUILD)/src.key: $(A1_COPIED) $(A1_PATCHES) flow/design_a1.py FORCE
 	$(A1_HASH)
 $(A1_BUILD)/1_synth.key: $(A1_DESIGN) flow/synth.tcl $(CONFIG) FORCE
 	$(A1_HASH)
-$(A1_BUILD)/8_final.key: $(A1_BASE) $(A1_ECO) $(SDC) $(CONFIG) FORCE
+$(A1_BUILD)/8_final.key: $(A1_BASE) $(A1_SPEF) $(A1_BASE_DEF) $(A1_ECO) $(SDC) $(CONFIG) FORCE
 	$(A1_HASH)
 $(A1_BUILD)/8_final.gds.key: KEY_EXTRA = $(CELL_GDS) $(STREAM) '$(GDS_EMPTY)'
 $(A1_BUILD)/8_final.gds.key: $(A1_BUILD)/8_final.odb flow/gds.tcl flow/gds.py $(CONFIG) FORCE
@@ -348,13 +350,13 @@ $(A1_BUILD)/1_synth.v: $(A1_BUILD)/1_synth.key
 # final database from the patched DEF with that wiring spliced in
 $(A1_BUILD)/8_final.odb: $(A1_BUILD)/8_final.key
 	@rm -rf $(A1_BUILD)/eco && mkdir -p $(A1_BUILD)/eco
-	A1_BUILD=$(A1_BUILD) A1_BASE=$(A1_BASE) $(RUN_OR) flow/eco_a1.tcl > $(A1_LOGS)/8_eco_edit.log 2>&1 || \
+	A1_BUILD=$(A1_BUILD) A1_BASE=$(A1_BASE) A1_SPEF=$(A1_SPEF) $(RUN_OR) flow/eco_a1.tcl > $(A1_LOGS)/8_eco_edit.log 2>&1 || \
 	  { tail -20 $(A1_LOGS)/8_eco_edit.log; exit 1; }
 	A1_BUILD=$(A1_BUILD) $(RUN_OR) flow/eco_a1_route.tcl > $(A1_LOGS)/8_eco_route.log 2>&1 || \
 	  { tail -20 $(A1_LOGS)/8_eco_route.log; exit 1; }
 	$(PYTHON) flow/eco_a1_splice.py $(A1_BUILD)/eco > $(A1_LOGS)/8_eco_splice.log 2>&1 || \
 	  { tail -20 $(A1_LOGS)/8_eco_splice.log; exit 1; }
-	A1_BUILD=$(A1_BUILD) PYTHON=$(PYTHON) $(RUN_OR) flow/eco_a1_final.tcl > $(A1_LOGS)/8_eco_final.log 2>&1 || \
+	A1_BUILD=$(A1_BUILD) A1_BASE_DEF=$(A1_BASE_DEF) PYTHON=$(PYTHON) $(RUN_OR) flow/eco_a1_final.tcl > $(A1_LOGS)/8_eco_final.log 2>&1 || \
 	  { tail -20 $(A1_LOGS)/8_eco_final.log; exit 1; }
 	@grep -E '^eco_a1:' $(A1_LOGS)/8_eco_edit.log $(A1_LOGS)/8_eco_final.log | cut -d: -f2-
 
@@ -368,3 +370,14 @@ $(A1_BUILD)/8_final.gds: $(A1_BUILD)/8_final.gds.key
 	$(PYTHON_EXE) flow/gds.py $(A1_BUILD)/gds/kva.gds $(A1_BUILD)/gds/kva.def '$(GDS_EMPTY)' > $(A1_BUILD)/reports/gds_check.txt 2>&1 || \
 	  { cat $(A1_BUILD)/reports/gds_check.txt; exit 1; }
 	mv $(A1_BUILD)/gds/kva.gds $@
+
+# Layout XOR of every layer below V1 against A0's GDS, beside A1_BASE
+A1_BASE_GDS ?= $(basename $(A1_BASE)).gds
+
+.PHONY: check-a1-xor
+
+check-a1-xor:
+	@mkdir -p $(A1_LOGS)
+	$(PYTHON_EXE) flow/check_a1_xor.py $(A1_BASE_GDS) $(A1_BUILD)/8_final.gds > $(A1_LOGS)/check_a1_xor.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|CHECK)' $(A1_LOGS)/check_a1_xor.log; \
+	  grep -q '^CHECK PASS' $(A1_LOGS)/check_a1_xor.log && [ $$status -eq 0 ]

@@ -450,16 +450,15 @@ proc complement {change net name} {
 # Hold ends of A0
 # ============================================================================
 # A0's final database can carry a hold miss. Its ends are found on A0's own
-# extraction before the edit, and each gets a pair of spare inverters in
-# front of its pin further down, where the setup slack allows.
+# extraction, and each gets a pair of spare inverters in front of its pin
+# further down, where the setup slack allows. The SPEF is read, since an
+# extraction here would reorder every wire of the database and so change
+# the text of every net in the patched DEF.
 set hold_setup_ps 150
 set ::clock_tree_built 1
 read_sdc flow/constraints/kva_func.sdc
-define_process_corner -ext_model_index 0 routed
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/a0.spef
-read_spef -corner slow $out/a0.spef
-read_spef -corner fast $out/a0.spef
+read_spef -corner slow $::env(A1_SPEF)
+read_spef -corner fast $::env(A1_SPEF)
 
 # The ends are listed before any other query, which would free the paths
 set short {}

@@ -5,12 +5,12 @@
 """Splices the wiring of the A1 nets into the patched DEF, or compares.
 
 Usage: eco_a1_splice.py ECO_FOLDER
-       eco_a1_splice.py --compare PATCHED_DEF FINAL_DEF CHANGED_NETS
+       eco_a1_splice.py --compare A0_DEF FINAL_DEF CHANGED_NETS
 
 The first form takes each changed net's entry from routed.def into
 patched.def and writes spliced.def. The second checks that a final DEF
-holds the patched DEF's components, pins and supplies, and the same wiring
-on every net but the changed ones.
+holds A0's components, pins and supplies, and the same connections and
+wiring on every net but the changed ones.
 """
 import os
 import re
@@ -90,17 +90,17 @@ def splice(folder):
     print(f"eco_a1_splice: {len(changed)} routed nets spliced into {len(order)} nets")
 
 
-def compare(patched_path, final_path, changed_path):
+def compare(a0_path, final_path, changed_path):
     changed = set(read_changed(changed_path))
-    _, patched = sections(patched_path)
+    _, a0 = sections(a0_path)
     _, final = sections(final_path)
     failures = 0
     for name in ("COMPONENTS", "PINS", "SPECIALNETS", "NETS"):
-        before = patched[name][2]
+        before = a0[name][2]
         after = final[name][2]
         skip = changed if name == "NETS" else set()
         differ = [key for key in before if key not in skip and before[key] != after.get(key)]
-        extra = [key for key in after if key not in before]
+        extra = [key for key in after if key not in before and key not in skip]
         status = "PASS" if not differ and not extra else "FAIL"
         failures += status == "FAIL"
         print(f"{status} {name.lower():<12} {len(before) - len(skip & set(before))} held, "
