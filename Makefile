@@ -295,16 +295,16 @@ $(SDC_VIEWS): $(VIEWS)/kva_%.sdc: $(VIEWS)/kva_%.sdc.key
 # eco/kva_a1_*.patch applied, so rtl/ keeps building A0. The patched RTL is
 # synthesized for the equivalence check only, since the layout comes from
 # A0's spares.
-A1_BUILD   ?= build/kva_a1
-A1_BASE    ?= $(BUILD)/8_final.odb
-A1_SPEF    ?= $(dir $(A1_BASE))7_3_eco.spef
+A1_BUILD    ?= build/kva_a1
+A1_BASE     ?= $(BUILD)/8_final.odb
 A1_BASE_DEF ?= $(basename $(A1_BASE)).def
-A1_SRC     := $(A1_BUILD)/src
-A1_LOGS    := $(A1_BUILD)/logs
-A1_PATCHES := $(sort $(wildcard eco/kva_a1_*.patch))
-A1_COPIED  := $(sort $(shell find rtl tb model -type f)) doc/interface.rst $(DESIGN)
-A1_DESIGN  := $(A1_BUILD)/design.json
-A1_ECO     := flow/eco_a1.tcl flow/eco_a1_route.tcl flow/eco_a1_splice.py flow/eco_a1_final.tcl
+A1_SPEF     ?= $(dir $(A1_BASE))7_3_eco.spef
+A1_SRC      := $(A1_BUILD)/src
+A1_LOGS     := $(A1_BUILD)/logs
+A1_PATCHES  := $(sort $(wildcard eco/kva_a1_*.patch))
+A1_COPIED   := $(sort $(shell find rtl tb model -type f)) doc/interface.rst $(DESIGN)
+A1_DESIGN   := $(A1_BUILD)/design.json
+A1_ECO      := flow/eco_a1.tcl flow/eco_a1_route.tcl flow/eco_a1_splice.py flow/eco_a1_final.tcl
 
 A1_HASH = @mkdir -p $(A1_LOGS) $(A1_BUILD)/reports && \
   { sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1; echo $(KEY_EXTRA); } | sha256sum > $@.new && \
@@ -321,7 +321,7 @@ a1-gds:     $(A1_BUILD)/8_final.gds
 $(A1_BUILD)/src.key: KEY_EXTRA = $(A1_COPIED) $(A1_PATCHES)
 $(A1_BUILD)/src.key: $(A1_COPIED) $(A1_PATCHES) flow/design_a1.py FORCE
 	$(A1_HASH)
-$(A1_BUILD)/1_synth.key: $(A1_DESIGN) flow/synth.tcl $(CONFIG) FORCE
+$(A1_BUILD)/1_synth.key: $(A1_BUILD)/src.key $(A1_DESIGN) flow/synth.tcl $(CONFIG) FORCE
 	$(A1_HASH)
 $(A1_BUILD)/8_final.key: $(A1_BASE) $(A1_SPEF) $(A1_BASE_DEF) $(A1_ECO) $(SDC) $(CONFIG) FORCE
 	$(A1_HASH)
@@ -345,9 +345,9 @@ $(A1_BUILD)/1_synth.v: $(A1_BUILD)/1_synth.key
 	BUILD_DIR=$(A1_BUILD) DESIGN_JSON=$(A1_DESIGN) timeout 3600 $(YOSYS) -c flow/synth.tcl > $(A1_LOGS)/1_synth.log 2>&1 || \
 	  { tail -20 $(A1_LOGS)/1_synth.log; exit 1; }
 
-# ECO in three sessions: the netlist edit on A0's database, the route of the
-# changed nets in a scratch session with every other wire held, and the
-# final database from the patched DEF with that wiring spliced in
+# ECO in four steps: the netlist edit on A0's database, the route of the
+# changed nets in a scratch session with every other wire held, the splice
+# of their wiring into the patched DEF, and the final database from it
 $(A1_BUILD)/8_final.odb: $(A1_BUILD)/8_final.key
 	@rm -rf $(A1_BUILD)/eco && mkdir -p $(A1_BUILD)/eco
 	A1_BUILD=$(A1_BUILD) A1_BASE=$(A1_BASE) A1_SPEF=$(A1_SPEF) $(RUN_OR) flow/eco_a1.tcl > $(A1_LOGS)/8_eco_edit.log 2>&1 || \

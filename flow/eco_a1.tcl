@@ -409,9 +409,37 @@ proc any_of {change literals name} {
   return [spare_gate $change NAND2 [list A $left B $right] $name "$name = !(${name}_a & ${name}_b)"]
 }
 
+# A distant net reaches a point through pairs of spare inverters spread
+# evenly on the way, so that no stage drives more than the reach
+set repeater_reach 40.0
+proc repeated {change net point name} {
+  global table used repeater_reach
+  lassign [location [[driver_of $net] getInst]] from_x from_y
+  lassign $point to_x to_y
+  set distance [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  if {$distance <= $repeater_reach} {
+    return $net
+  }
+  set stages [expr {2 * int(ceil($distance / (3 * $repeater_reach)))}]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set share [expr {double($stage) / ($stages + 1)}]
+    set spot  [list [expr {$from_x + $share * ($to_x - $from_x)}] [expr {$from_y + $share * ($to_y - $from_y)}]]
+    lassign [take_spare INV {} $spot] inst offset
+    reconnect [$inst findITerm A] $net
+    set net [odb::dbNet_create [ord::get_db_block] eco_a1_${name}_$stage]
+    reconnect [$inst findITerm Y] $net
+    lappend table [list $change [$inst getName] [[$inst getMaster] getName] "${name}_$stage, repeater $stage of $stages"]
+    dict incr used $change
+    puts [format "eco_a1: change %-4s %-14s %-22s %-40s %5.1f um from its point" $change [$inst getName] \
+      [[$inst getMaster] getName] "repeater $stage of $stages for $name" $offset]
+  }
+  return $net
+}
+
 # A register far from where its output is needed gets a clone there: a
-# spare flop of its clock whose D shares the register's D net. The long
-# wire then lies on the D side, which has the slack.
+# spare flop of its clock whose D follows the register's D. The long wire
+# then lies on the D side, which has the slack, and is repeated so that
+# its slew stays within Liberty's limit.
 set clone_reach 60.0
 proc near_register {change name point} {
   global table used clone_reach
@@ -427,7 +455,7 @@ proc near_register {change name point} {
     error "eco_a1: $name is not on an ungated clock leaf and cannot be cloned"
   }
   lassign [take_spare $clock {} $point] clone offset
-  reconnect [$clone findITerm D] [pin_net $inst D]
+  reconnect [$clone findITerm D] [repeated $change [pin_net $inst D] [location $clone] clone_d]
   lappend table [list $change [$clone getName] [[$clone getMaster] getName] "clone of $name ($clock)"]
   dict incr used $change
   puts [format "eco_a1: change %-4s %-14s %-22s %-40s %5.1f um from its point, %.1f um from $name" $change \
