@@ -21,7 +21,9 @@ gds   = "$build/8_final.gds"
 # ============================================================================
 # The ECO connects A0's spare cells on V1 and above. Every cell, its place
 # and size, the pins, the outline, the clock tree and all of M1 stay as in
-# A0's final database.
+# A0's final database. The M1 item also counts the V1 vias that land on the
+# cells' M1 pins, so it fails once for every spare input that is connected
+# or released (65 vias in the first A1 build).
 [frozen]
 start  = "$base/8_final.odb"
 keep   = ["placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
