@@ -371,3 +371,75 @@ check-xor:
 	@mkdir -p $(LOGS)
 	timeout 3600 $(PYTHON_EXE) flow/check_xor.py $(XOR_REFERENCE) $(XOR_REVISION) $(LAYER_PROPERTIES) $(TECH_LEF) 2>&1 | \
 	  tee $(LOGS)/check_xor.log | grep -E '^(PASS|FAIL|XOR)'; grep -q '^XOR PASS' $(LOGS)/check_xor.log
+
+# ============================================================================
+# Revision A1
+# ============================================================================
+# A1 is a metal-only ECO on A0's final database. Its sources are a copy of
+# rtl/, tb/, model/, the interface document and design.json with every
+# eco/kva_a1_*.patch applied, so rtl/ keeps building A0. The patched RTL is
+# synthesized for the equivalence check only, since the layout comes from
+# A0's spares.
+A1_BASE     ?= $(BUILD)/8_final.odb
+A1_BASE_DEF ?= $(basename $(A1_BASE)).def
+A1_SPEF     ?= $(dir $(A1_BASE))7_3_eco.spef
+A1_SRC      := $(A1_BUILD)/src
+A1_LOGS     := $(A1_BUILD)/logs
+A1_PATCHES  := $(sort $(wildcard eco/kva_a1_*.patch))
+A1_COPIED   := $(sort $(shell find rtl tb model -type f)) doc/interface.rst $(DESIGN)
+A1_DESIGN   := $(A1_BUILD)/design.json
+A1_ECO      := flow/eco_a1.tcl flow/eco_a1_route.tcl flow/eco_a1_splice.py flow/eco_a1_final.tcl
+
+A1_HASH = @mkdir -p $(A1_LOGS) $(A1_BUILD)/reports && \
+  { sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1; echo $(KEY_EXTRA); } | sha256sum > $@.new && \
+  { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+.PHONY: a1-sources a1-synth a1-eco a1-gds
+
+a1-sources: $(A1_DESIGN)
+a1-synth:   $(A1_BUILD)/1_synth.v
+a1-eco:     $(A1_BUILD)/8_final.odb
+
+# Keys
+$(A1_BUILD)/src.key: KEY_EXTRA = $(A1_COPIED) $(A1_PATCHES)
+$(A1_BUILD)/src.key: $(A1_COPIED) $(A1_PATCHES) flow/design_a1.py FORCE
+	$(A1_HASH)
+$(A1_BUILD)/1_synth.key: $(A1_BUILD)/src.key $(A1_DESIGN) flow/synth.tcl $(CONFIG) FORCE
+	$(A1_HASH)
+$(A1_BUILD)/8_final.key: $(A1_BASE) $(A1_SPEF) $(A1_BASE_DEF) $(A1_ECO) $(SDC) $(CONFIG) FORCE
+	$(A1_HASH)
+
+# Sources. The patches apply in name order, and one that fails stops the
+# target.
+$(A1_DESIGN): $(A1_BUILD)/src.key
+	rm -rf $(A1_SRC) && mkdir -p $(A1_SRC)/doc
+	cp -r rtl tb model $(A1_SRC)/
+	cp doc/interface.rst $(A1_SRC)/doc/
+	cp $(DESIGN) $(A1_SRC)/design.json
+	@for patch in $(A1_PATCHES); do \
+	  echo "patch $$patch"; patch -p1 -s -d $(A1_SRC) < $$patch || exit 1; \
+	done
+	$(PYTHON) flow/design_a1.py $(A1_SRC) $@
+
+$(A1_BUILD)/1_synth.v: $(A1_BUILD)/1_synth.key
+	BUILD_DIR=$(A1_BUILD) DESIGN_JSON=$(A1_DESIGN) timeout 3600 $(YOSYS) -c flow/synth.tcl > $(A1_LOGS)/1_synth.log 2>&1 || \
+	  { tail -20 $(A1_LOGS)/1_synth.log; exit 1; }
+
+# ECO in four steps: the netlist edit on A0's database, the route of the
+# changed nets in a scratch session with every other wire held, the splice
+# of their wiring into the patched DEF, and the final database from it
+$(A1_BUILD)/8_final.odb: $(A1_BUILD)/8_final.key
+	@rm -rf $(A1_BUILD)/eco && mkdir -p $(A1_BUILD)/eco
+	A1_BUILD=$(A1_BUILD) A1_BASE=$(A1_BASE) A1_SPEF=$(A1_SPEF) $(RUN_OR) flow/eco_a1.tcl > $(A1_LOGS)/8_eco_edit.log 2>&1 || \
+	  { tail -20 $(A1_LOGS)/8_eco_edit.log; exit 1; }
+	A1_BUILD=$(A1_BUILD) $(RUN_OR) flow/eco_a1_route.tcl > $(A1_LOGS)/8_eco_route.log 2>&1 || \
+	  { tail -20 $(A1_LOGS)/8_eco_route.log; exit 1; }
+	$(PYTHON) flow/eco_a1_splice.py $(A1_BUILD)/eco > $(A1_LOGS)/8_eco_splice.log 2>&1 || \
+	  { tail -20 $(A1_LOGS)/8_eco_splice.log; exit 1; }
+	A1_BUILD=$(A1_BUILD) A1_BASE_DEF=$(A1_BASE_DEF) PYTHON=$(PYTHON) $(RUN_OR) flow/eco_a1_final.tcl > $(A1_LOGS)/8_eco_final.log 2>&1 || \
+	  { tail -20 $(A1_LOGS)/8_eco_final.log; exit 1; }
+	@grep -E '^eco_a1:' $(A1_LOGS)/8_eco_edit.log $(A1_LOGS)/8_eco_final.log | cut -d: -f2-
+
+# The GDS, views and picture of A1 are the hand-off rules with LEVEL=kva_a1
+a1-gds: a1-eco
+	$(MAKE) --no-print-directory gds LEVEL=kva_a1
