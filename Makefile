@@ -229,13 +229,17 @@ PERIOD_NS       := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DE
 
 .PHONY: check-properties
 
+# Revision A1's count saturation tests preload a count through the macro
+# model, so they are built only here, with KVA_COUNT_BACKDOOR
+PROPERTY_DEFINES ?=
+
 check-properties: SIM = $(BUILD)/properties
 check-properties:
 	@rm -rf $(SIM) && mkdir -p $(SIM) $(LOGS)
 	@$(PYTHON) -c '$(BENCH_JSON); print(*bench["plusargs"], sep="\n")' > $(SIM)/runs.txt && [ -s $(SIM)/runs.txt ] \
 	  || { echo "FAIL runs: no bench runs in $(DESIGN)"; echo "PROPERTIES FAIL"; exit 1; }
 	@timeout 1800 $(VERILATOR) --binary --timing --assert -j 2 --timescale $(TIMESCALE) \
-	  -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+	  -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= $(PROPERTY_DEFINES) --x-initial unique --x-assign unique \
 	  --top-module $(BENCH_TOP) --Mdir $(SIM)/obj -o bench -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE=' \
 	  $(addprefix -I,$(BENCH_INC) $(sort $(dir $(RTL) $(BENCH_FILES)))) \
 	  $(RTL_CELL_MODELS) $(MACRO_MODELS) $(RTL) $(BENCH_FILES) $(PROPERTIES) > $(LOGS)/check_properties.log 2>&1 \
@@ -439,6 +443,12 @@ $(A1_BUILD)/8_final.odb: $(A1_BUILD)/8_final.key
 	A1_BUILD=$(A1_BUILD) A1_BASE_DEF=$(A1_BASE_DEF) PYTHON=$(PYTHON) $(RUN_OR) flow/eco_a1_final.tcl > $(A1_LOGS)/8_eco_final.log 2>&1 || \
 	  { tail -20 $(A1_LOGS)/8_eco_final.log; exit 1; }
 	@grep -E '^eco_a1:' $(A1_LOGS)/8_eco_edit.log $(A1_LOGS)/8_eco_final.log | cut -d: -f2-
+
+# The bound properties on every A1 bench run, the saturation tests included
+.PHONY: check-properties-a1
+
+check-properties-a1: a1-sources
+	$(MAKE) --no-print-directory check-properties DESIGN=$(A1_DESIGN) BUILD=$(A1_BUILD) PROPERTY_DEFINES=-DKVA_COUNT_BACKDOOR
 
 # The GDS, views and picture of A1 are the hand-off rules with LEVEL=kva_a1
 a1-gds: a1-eco

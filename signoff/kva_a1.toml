@@ -177,59 +177,74 @@ load_ff = 10
 # ============================================================================
 # Supply bumps
 # ============================================================================
-# The block is fed from bump pads over its M9 straps, 40 um apart on each
-# rail, VSS pads half a pitch north of the VDD pads. Each 16 um pad is three
-# feed points along the strap under it.
+# The same bump pads as A0 over the same grid. The list is written by
+# flow/bumps.py.
 [power]
 sources.VDD = [
-  ["M9", 32.16, 14.0], ["M9", 32.16, 20.0], ["M9", 32.16, 26.0],
-  ["M9", 32.16, 54.0], ["M9", 32.16, 60.0], ["M9", 32.16, 66.0],
-  ["M9", 32.16, 94.0], ["M9", 32.16, 100.0], ["M9", 32.16, 106.0],
-  ["M9", 32.16, 134.0], ["M9", 32.16, 140.0], ["M9", 32.16, 146.0],
-  ["M9", 72.16, 14.0], ["M9", 72.16, 20.0], ["M9", 72.16, 26.0],
-  ["M9", 72.16, 54.0], ["M9", 72.16, 60.0], ["M9", 72.16, 66.0],
-  ["M9", 72.16, 94.0], ["M9", 72.16, 100.0], ["M9", 72.16, 106.0],
-  ["M9", 72.16, 134.0], ["M9", 72.16, 140.0], ["M9", 72.16, 146.0],
-  ["M9", 112.16, 14.0], ["M9", 112.16, 20.0], ["M9", 112.16, 26.0],
-  ["M9", 112.16, 54.0], ["M9", 112.16, 60.0], ["M9", 112.16, 66.0],
-  ["M9", 112.16, 94.0], ["M9", 112.16, 100.0], ["M9", 112.16, 106.0],
-  ["M9", 112.16, 134.0], ["M9", 112.16, 140.0], ["M9", 112.16, 146.0],
-  ["M9", 152.16, 14.0], ["M9", 152.16, 20.0], ["M9", 152.16, 26.0],
-  ["M9", 152.16, 54.0], ["M9", 152.16, 60.0], ["M9", 152.16, 66.0],
-  ["M9", 152.16, 94.0], ["M9", 152.16, 100.0], ["M9", 152.16, 106.0],
-  ["M9", 152.16, 134.0], ["M9", 152.16, 140.0], ["M9", 152.16, 146.0],
-  ["M9", 192.16, 14.0], ["M9", 192.16, 20.0], ["M9", 192.16, 26.0],
-  ["M9", 192.16, 54.0], ["M9", 192.16, 60.0], ["M9", 192.16, 66.0],
-  ["M9", 192.16, 94.0], ["M9", 192.16, 100.0], ["M9", 192.16, 106.0],
-  ["M9", 192.16, 134.0], ["M9", 192.16, 140.0], ["M9", 192.16, 146.0],
-  ["M9", 232.16, 14.0], ["M9", 232.16, 20.0], ["M9", 232.16, 26.0],
-  ["M9", 232.16, 54.0], ["M9", 232.16, 60.0], ["M9", 232.16, 66.0],
-  ["M9", 232.16, 94.0], ["M9", 232.16, 100.0], ["M9", 232.16, 106.0],
-  ["M9", 232.16, 134.0], ["M9", 232.16, 140.0], ["M9", 232.16, 146.0],
+  ["M9", 16.904, 5.935], ["M9", 16.904, 11.935], ["M9", 16.904, 17.935],
+  ["M9", 16.904, 45.935], ["M9", 16.904, 51.935], ["M9", 16.904, 57.935],
+  ["M9", 16.904, 85.935], ["M9", 16.904, 91.935], ["M9", 16.904, 97.935],
+  ["M9", 16.904, 125.935], ["M9", 16.904, 131.935], ["M9", 16.904, 137.935],
+  ["M9", 16.904, 165.935], ["M9", 16.904, 171.935], ["M9", 16.904, 177.935],
+  ["M9", 56.904, 5.935], ["M9", 56.904, 11.935], ["M9", 56.904, 17.935],
+  ["M9", 56.904, 45.935], ["M9", 56.904, 51.935], ["M9", 56.904, 57.935],
+  ["M9", 56.904, 85.935], ["M9", 56.904, 91.935], ["M9", 56.904, 97.935],
+  ["M9", 56.904, 125.935], ["M9", 56.904, 131.935], ["M9", 56.904, 137.935],
+  ["M9", 56.904, 165.935], ["M9", 56.904, 171.935], ["M9", 56.904, 177.935],
+  ["M9", 96.904, 5.935], ["M9", 96.904, 11.935], ["M9", 96.904, 17.935],
+  ["M9", 96.904, 45.935], ["M9", 96.904, 51.935], ["M9", 96.904, 57.935],
+  ["M9", 96.904, 85.935], ["M9", 96.904, 91.935], ["M9", 96.904, 97.935],
+  ["M9", 96.904, 125.935], ["M9", 96.904, 131.935], ["M9", 96.904, 137.935],
+  ["M9", 96.904, 165.935], ["M9", 96.904, 171.935], ["M9", 96.904, 177.935],
+  ["M9", 136.904, 5.935], ["M9", 136.904, 11.935], ["M9", 136.904, 17.935],
+  ["M9", 136.904, 45.935], ["M9", 136.904, 51.935], ["M9", 136.904, 57.935],
+  ["M9", 136.904, 85.935], ["M9", 136.904, 91.935], ["M9", 136.904, 97.935],
+  ["M9", 136.904, 125.935], ["M9", 136.904, 131.935], ["M9", 136.904, 137.935],
+  ["M9", 136.904, 165.935], ["M9", 136.904, 171.935], ["M9", 136.904, 177.935],
+  ["M9", 176.904, 5.935], ["M9", 176.904, 11.935], ["M9", 176.904, 17.935],
+  ["M9", 176.904, 45.935], ["M9", 176.904, 51.935], ["M9", 176.904, 57.935],
+  ["M9", 176.904, 85.935], ["M9", 176.904, 91.935], ["M9", 176.904, 97.935],
+  ["M9", 176.904, 125.935], ["M9", 176.904, 131.935], ["M9", 176.904, 137.935],
+  ["M9", 176.904, 165.935], ["M9", 176.904, 171.935], ["M9", 176.904, 177.935],
+  ["M9", 216.904, 5.935], ["M9", 216.904, 11.935], ["M9", 216.904, 17.935],
+  ["M9", 216.904, 45.935], ["M9", 216.904, 51.935], ["M9", 216.904, 57.935],
+  ["M9", 216.904, 85.935], ["M9", 216.904, 91.935], ["M9", 216.904, 97.935],
+  ["M9", 216.904, 125.935], ["M9", 216.904, 131.935], ["M9", 216.904, 137.935],
+  ["M9", 216.904, 165.935], ["M9", 216.904, 171.935], ["M9", 216.904, 177.935],
 ]
 sources.VSS = [
-  ["M9", 12.16, 34.0], ["M9", 12.16, 40.0], ["M9", 12.16, 46.0],
-  ["M9", 12.16, 74.0], ["M9", 12.16, 80.0], ["M9", 12.16, 86.0],
-  ["M9", 12.16, 114.0], ["M9", 12.16, 120.0], ["M9", 12.16, 126.0],
-  ["M9", 12.16, 154.0], ["M9", 12.16, 160.0], ["M9", 12.16, 166.0],
-  ["M9", 52.16, 34.0], ["M9", 52.16, 40.0], ["M9", 52.16, 46.0],
-  ["M9", 52.16, 74.0], ["M9", 52.16, 80.0], ["M9", 52.16, 86.0],
-  ["M9", 52.16, 114.0], ["M9", 52.16, 120.0], ["M9", 52.16, 126.0],
-  ["M9", 52.16, 154.0], ["M9", 52.16, 160.0], ["M9", 52.16, 166.0],
-  ["M9", 92.16, 34.0], ["M9", 92.16, 40.0], ["M9", 92.16, 46.0],
-  ["M9", 92.16, 74.0], ["M9", 92.16, 80.0], ["M9", 92.16, 86.0],
-  ["M9", 92.16, 114.0], ["M9", 92.16, 120.0], ["M9", 92.16, 126.0],
-  ["M9", 92.16, 154.0], ["M9", 92.16, 160.0], ["M9", 92.16, 166.0],
-  ["M9", 132.16, 34.0], ["M9", 132.16, 40.0], ["M9", 132.16, 46.0],
-  ["M9", 132.16, 74.0], ["M9", 132.16, 80.0], ["M9", 132.16, 86.0],
-  ["M9", 132.16, 114.0], ["M9", 132.16, 120.0], ["M9", 132.16, 126.0],
-  ["M9", 132.16, 154.0], ["M9", 132.16, 160.0], ["M9", 132.16, 166.0],
-  ["M9", 172.16, 34.0], ["M9", 172.16, 40.0], ["M9", 172.16, 46.0],
-  ["M9", 172.16, 74.0], ["M9", 172.16, 80.0], ["M9", 172.16, 86.0],
-  ["M9", 172.16, 114.0], ["M9", 172.16, 120.0], ["M9", 172.16, 126.0],
-  ["M9", 172.16, 154.0], ["M9", 172.16, 160.0], ["M9", 172.16, 166.0],
-  ["M9", 212.16, 34.0], ["M9", 212.16, 40.0], ["M9", 212.16, 46.0],
-  ["M9", 212.16, 74.0], ["M9", 212.16, 80.0], ["M9", 212.16, 86.0],
-  ["M9", 212.16, 114.0], ["M9", 212.16, 120.0], ["M9", 212.16, 126.0],
-  ["M9", 212.16, 154.0], ["M9", 212.16, 160.0], ["M9", 212.16, 166.0],
+  ["M9", 36.904, 25.935], ["M9", 36.904, 31.935], ["M9", 36.904, 37.935],
+  ["M9", 36.904, 65.935], ["M9", 36.904, 71.935], ["M9", 36.904, 77.935],
+  ["M9", 36.904, 105.935], ["M9", 36.904, 111.935], ["M9", 36.904, 117.935],
+  ["M9", 36.904, 145.935], ["M9", 36.904, 151.935], ["M9", 36.904, 157.935],
+  ["M9", 76.904, 25.935], ["M9", 76.904, 31.935], ["M9", 76.904, 37.935],
+  ["M9", 76.904, 65.935], ["M9", 76.904, 71.935], ["M9", 76.904, 77.935],
+  ["M9", 76.904, 105.935], ["M9", 76.904, 111.935], ["M9", 76.904, 117.935],
+  ["M9", 76.904, 145.935], ["M9", 76.904, 151.935], ["M9", 76.904, 157.935],
+  ["M9", 116.904, 25.935], ["M9", 116.904, 31.935], ["M9", 116.904, 37.935],
+  ["M9", 116.904, 65.935], ["M9", 116.904, 71.935], ["M9", 116.904, 77.935],
+  ["M9", 116.904, 105.935], ["M9", 116.904, 111.935], ["M9", 116.904, 117.935],
+  ["M9", 116.904, 145.935], ["M9", 116.904, 151.935], ["M9", 116.904, 157.935],
+  ["M9", 156.904, 25.935], ["M9", 156.904, 31.935], ["M9", 156.904, 37.935],
+  ["M9", 156.904, 65.935], ["M9", 156.904, 71.935], ["M9", 156.904, 77.935],
+  ["M9", 156.904, 105.935], ["M9", 156.904, 111.935], ["M9", 156.904, 117.935],
+  ["M9", 156.904, 145.935], ["M9", 156.904, 151.935], ["M9", 156.904, 157.935],
+  ["M9", 196.904, 25.935], ["M9", 196.904, 31.935], ["M9", 196.904, 37.935],
+  ["M9", 196.904, 65.935], ["M9", 196.904, 71.935], ["M9", 196.904, 77.935],
+  ["M9", 196.904, 105.935], ["M9", 196.904, 111.935], ["M9", 196.904, 117.935],
+  ["M9", 196.904, 145.935], ["M9", 196.904, 151.935], ["M9", 196.904, 157.935],
+  ["M9", 236.904, 25.935], ["M9", 236.904, 31.935], ["M9", 236.904, 37.935],
+  ["M9", 236.904, 65.935], ["M9", 236.904, 71.935], ["M9", 236.904, 77.935],
+  ["M9", 236.904, 105.935], ["M9", 236.904, 111.935], ["M9", 236.904, 117.935],
+  ["M9", 236.904, 145.935], ["M9", 236.904, 151.935], ["M9", 236.904, 157.935],
 ]
+
+# ============================================================================
+# Own checks seen to fail
+# ============================================================================
+[[fault]]
+name    = "a1_cell_moved"
+build   = "openroad -no_init -exit tests/faults/a1_cell_moved.tcl"
+command = "make check-xor"
+says    = "FAIL M1"
+needs   = ["build/kva/8_final.gds", "build/kva_a1/8_final.odb", "build/kva_a1/8_final.gds"]
