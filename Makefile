@@ -232,10 +232,11 @@ PERIOD_NS       := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DE
 # Revision A1's count saturation tests preload a count through the macro
 # model, so they are built only here, with KVA_COUNT_BACKDOOR
 PROPERTY_DEFINES ?=
+PROPERTY_LOGS    ?= $(LOGS)
 
-check-properties: SIM = $(BUILD)/properties
+check-properties: SIM = $(dir $(PROPERTY_LOGS))properties
 check-properties:
-	@rm -rf $(SIM) && mkdir -p $(SIM) $(LOGS)
+	@rm -rf $(SIM) && mkdir -p $(SIM) $(PROPERTY_LOGS)
 	@$(PYTHON) -c '$(BENCH_JSON); print(*bench["plusargs"], sep="\n")' > $(SIM)/runs.txt && [ -s $(SIM)/runs.txt ] \
 	  || { echo "FAIL runs: no bench runs in $(DESIGN)"; echo "PROPERTIES FAIL"; exit 1; }
 	@timeout 1800 $(VERILATOR) --binary --timing --assert -j 2 --timescale $(TIMESCALE) \
@@ -448,7 +449,7 @@ $(A1_BUILD)/8_final.odb: $(A1_BUILD)/8_final.key
 .PHONY: check-properties-a1
 
 check-properties-a1: a1-sources
-	$(MAKE) --no-print-directory check-properties DESIGN=$(A1_DESIGN) BUILD=$(A1_BUILD) PROPERTY_DEFINES=-DKVA_COUNT_BACKDOOR
+	$(MAKE) --no-print-directory check-properties DESIGN=$(A1_DESIGN) PROPERTY_LOGS=$(A1_LOGS) PROPERTY_DEFINES=-DKVA_COUNT_BACKDOOR
 
 # The GDS, views and picture of A1 are the hand-off rules with LEVEL=kva_a1
 a1-gds: a1-eco
