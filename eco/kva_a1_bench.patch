@@ -522,7 +522,25 @@ diff -ruN a/tb/kva_tb.sv b/tb/kva_tb.sv
    endtask
  
    // A release streams pages back while an append takes as many, with five to
-@@ -2321,6 +2640,10 @@
+@@ -1917,6 +2236,9 @@
+     int spare;
+     int id;
+ 
++    // New sequences take the last pages, so the low flag is kept to an empty pool
++    write_register(REG_LOW_THRESHOLD, 1);
++
+     foreach (free_pages[phase]) begin
+       int pages = free_pages[phase];
+       for (int sequence_id = 0; sequence_id < 15; sequence_id++) void'(send(OP_APPEND, sequence_id, 0, MAX_TOKENS));
+@@ -1946,6 +2268,7 @@
+       check_free_count("refills beside pushes");
+       release_all();
+     end
++    write_register(REG_LOW_THRESHOLD, 64);
+   endtask
+ 
+   // Count updates of one page from sequences that share no name, back to back
+@@ -2321,6 +2644,10 @@
      id = send(OP_APPEND, 5, 0, 8 * TOKENS_PER_PAGE);
      expect_status(id, ST_OK, "append of 8 new blocks");
      wait_quiet(500);
@@ -533,7 +551,7 @@ diff -ruN a/tb/kva_tb.sv b/tb/kva_tb.sv
      expect_register(REG_STATUS, 32'h3, "low with 2040 free pages");
      write_register(REG_LOW_THRESHOLD, PAGES - 8);
      expect_register(REG_STATUS, 32'h1, "not low at the threshold");
-@@ -2411,7 +2734,8 @@
+@@ -2411,7 +2738,8 @@
      check_counters("after counter traffic");
      exact_cache_hits();
  
@@ -543,7 +561,7 @@ diff -ruN a/tb/kva_tb.sv b/tb/kva_tb.sv
      id = model.free_count() / 128;
      for (int sequence_id = 0; sequence_id < id; sequence_id++)
        void'(send(OP_APPEND, 20 + sequence_id, 0, MAX_TOKENS));
-@@ -2430,6 +2754,7 @@
+@@ -2430,6 +2758,7 @@
      wait_quiet(2000);
      expect_register(REG_REFUSALS, 1, "REFUSALS");
      check_counters("after exhaustion");
@@ -551,7 +569,7 @@ diff -ruN a/tb/kva_tb.sv b/tb/kva_tb.sv
  
      // Counter clear of one byte lane
      write_register(REG_COUNTER_CLEAR, 32'h0);
-@@ -2511,6 +2836,9 @@
+@@ -2511,6 +2840,9 @@
      write_register(REG_LOW_THRESHOLD, 1000);
  
      for (int round = 0; round < 4; round++) begin
