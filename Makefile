@@ -243,14 +243,14 @@ check-properties:
 	  -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= $(PROPERTY_DEFINES) --x-initial unique --x-assign unique \
 	  --top-module $(BENCH_TOP) --Mdir $(SIM)/obj -o bench -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE=' \
 	  $(addprefix -I,$(BENCH_INC) $(sort $(dir $(RTL) $(BENCH_FILES)))) \
-	  $(RTL_CELL_MODELS) $(MACRO_MODELS) $(RTL) $(BENCH_FILES) $(PROPERTIES) > $(LOGS)/check_properties.log 2>&1 \
-	  || { tail -20 $(LOGS)/check_properties.log; echo "FAIL build"; echo "PROPERTIES FAIL"; exit 1; }
+	  $(RTL_CELL_MODELS) $(MACRO_MODELS) $(RTL) $(BENCH_FILES) $(PROPERTIES) > $(PROPERTY_LOGS)/check_properties.log 2>&1 \
+	  || { tail -20 $(PROPERTY_LOGS)/check_properties.log; echo "FAIL build"; echo "PROPERTIES FAIL"; exit 1; }
 	@status=0; \
 	while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | sed 's/^+//; s/ +/,/g'); \
 	  timeout 120 $(SIM)/obj/bench +verilator+seed+1 $$plusargs +period_ns=$(PERIOD_NS) < /dev/null > "$(SIM)/$$name.log" 2>&1; \
 	  code=$$?; \
-	  cat "$(SIM)/$$name.log" >> $(LOGS)/check_properties.log; \
+	  cat "$(SIM)/$$name.log" >> $(PROPERTY_LOGS)/check_properties.log; \
 	  error=$$(grep -m1 -E '%Error|BENCH FAIL' "$(SIM)/$$name.log"); \
 	  last=$$(grep -v '^- ' "$(SIM)/$$name.log" | grep -v '^$$' | tail -1); \
 	  if [ $$code -eq 124 ]; then echo "FAIL $$name: timed out after 120 s"; status=1; \

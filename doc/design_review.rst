@@ -86,8 +86,10 @@ margin.
      - A four-entry command queue dispatches past busy sequences, and a
        refused command leaves the grow engine (by parking, see S1).
      - ``+test=exhaust`` (an append waits on an empty pool while a fork and a
-       release of other sequences complete). The A1 run of the stall is not
-       written yet.
+       release of other sequences complete), passing at A0. In the A1 bench
+       the same run parks four new sequences while the low flag is set and
+       completes an append, a fork and a copy-on-write append of running
+       sequences beside them (``kva_a1`` sign-off, see the README).
    * - R7
      - ``core_rst_n`` falls just after an edge with a gather valid and ready.
        A two-flop synchronizer with synchronous reset keeps ready high until
@@ -119,9 +121,10 @@ margin.
      - Serious
      - Inner channels are 18 um and outer ones 12 um, and the per-lane
        dispatch registers sit in a band south of the array.
-     - Placement runs r01 to r05 in ``runs/`` (channel widths held by the
-       floorplan check, global route overflow 0). The dispatch band is not
-       fenced, and the density of each channel is not yet reported.
+     - Placement runs r01 to r05 in ``runs/`` and ``make check-floorplan``
+       (channel widths), passing. Global route overflow is 0 in every run
+       since r07, r11 included. The dispatch band is not fenced, and the
+       density of each channel is not reported.
    * - R11
      - The banks put 32 mW into about 0.016 mm2. Scaled from 2.7% at
        1.6 W/mm2 with one feed point per 50 um bump, the drop over the array
