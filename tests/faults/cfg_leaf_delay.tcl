@@ -1,9 +1,9 @@
 # ----------------------------------------------------------------------------
-# cfg_leaf_delay.tcl  Deliberate test bug: cfg_clk leaf as a delay cell
+# cfg_leaf_delay.tcl  Deliberate test bug: cfg_clk register behind delay cells
 # ----------------------------------------------------------------------------
-# Swaps the cfg_clk tree buffer that drives the most register clock pins in
-# build/kva/8_final.odb for a hold delay cell, in place. Its registers then
-# see the clock late, so the final check must fail on the cfg_clk skew.
+# Puts three hold delay cells between a cfg_clk leaf and one of its registers
+# in build/kva/8_final.odb. That register then sees the clock about 250 ps
+# late at SS, beyond the final check's bound on the cfg_clk arrival.
 set path build/kva/8_final.odb
 read_db $path
 set block [ord::get_db_block]
@@ -27,29 +27,33 @@ proc root_port {net} {
   return ""
 }
 
-set leaf  ""
-set sinks 0
+# First register clock pin on a cfg_clk leaf
+set victim ""
 foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [string match ICG* [$master getName]]} {
     continue
   }
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      incr count
-    }
-  }
-  if {$count > $sinks && [root_port $net] eq "cfg_clk"} {
-    set leaf  $inst
-    set sinks $count
+  set clock [$inst findITerm CLK]
+  if {$clock ne "NULL" && [$clock getNet] ne "NULL" && [root_port [$clock getNet]] eq "cfg_clk"} {
+    set victim $clock
+    break
   }
 }
 
 set delay [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
-puts "fault: [$leaf getName] ([[$leaf getMaster] getName], $sinks registers) swapped for [$delay getName]"
-$leaf swapMaster $delay
+set net   [$victim getNet]
+lassign [[$victim getInst] getLocation] x y
+foreach index {0 1 2} {
+  set cell [odb::dbInst_create $block $delay fault_cfg_delay_$index]
+  set out  [odb::dbNet_create $block fault_cfg_delay_net_$index]
+  $out setSigType CLOCK
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $out
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  set net $out
+}
+$victim connect $net
+puts "fault: [[$victim getInst] getName] clocked through three [$delay getName]"
 write_db $path
