@@ -22,7 +22,7 @@ SDC     := flow/constraints/kva_func.sdc flow/constraints/kva_shift.sdc /opt/sig
 LOGS    := $(BUILD)/logs
 RUN_OR  := timeout 7200 $(OPENROAD) -no_init -exit
 
-.PHONY: synth scan floorplan pdn place cts groute route eco hold final flow-ci check-floorplan clean FORCE
+.PHONY: synth scan floorplan pdn place cts groute route eco final flow-ci check-floorplan clean FORCE
 
 synth:     $(BUILD)/1_synth.v
 scan:      $(BUILD)/2_scan.odb
@@ -33,7 +33,6 @@ cts:       $(BUILD)/6_cts.odb
 groute:    $(BUILD)/7_1_groute.odb
 route:     $(BUILD)/7_2_route.odb
 eco:       $(BUILD)/7_3_eco.odb
-hold:      $(BUILD)/7_4_hold.odb
 final:     $(BUILD)/8_final.odb
 
 # ============================================================================
@@ -66,9 +65,7 @@ $(BUILD)/7_2_route.key: $(BUILD)/7_1_groute.odb flow/route.tcl $(SDC) $(CONFIG) 
 	$(HASH)
 $(BUILD)/7_3_eco.key: $(BUILD)/7_2_route.odb flow/eco.tcl $(SDC) $(CONFIG) FORCE
 	$(HASH)
-$(BUILD)/7_4_hold.key: $(BUILD)/7_3_eco.odb flow/hold.tcl $(SDC) $(CONFIG) FORCE
-	$(HASH)
-$(BUILD)/8_final.key: $(BUILD)/7_4_hold.odb flow/final.tcl flow/report.tcl flow/macro_timing.tcl flow/picture.py $(SDC) $(CONFIG) FORCE
+$(BUILD)/8_final.key: $(BUILD)/7_3_eco.odb flow/final.tcl flow/report.tcl flow/macro_timing.tcl flow/picture.py $(SDC) $(CONFIG) FORCE
 	$(HASH)
 
 FORCE:
@@ -104,10 +101,6 @@ $(BUILD)/7_2_route.odb: $(BUILD)/7_2_route.key
 # Repair on extracted parasitics, then an incremental route of what changed
 $(BUILD)/7_3_eco.odb: $(BUILD)/7_3_eco.key
 	timeout 14400 $(OPENROAD) -no_init -exit flow/eco.tcl > $(LOGS)/7_3_eco.log 2>&1 || { tail -20 $(LOGS)/7_3_eco.log; exit 1; }
-
-# Repair on the routed wires, with only the touched nets routed again
-$(BUILD)/7_4_hold.odb: $(BUILD)/7_4_hold.key
-	timeout 7200 $(OPENROAD) -no_init -exit flow/hold.tcl > $(LOGS)/7_4_hold.log 2>&1 || { tail -20 $(LOGS)/7_4_hold.log; exit 1; }
 
 $(BUILD)/8_final.odb: $(BUILD)/8_final.key
 	$(RUN_OR) flow/final.tcl > $(LOGS)/8_final.log 2>&1 || { tail -20 $(LOGS)/8_final.log; exit 1; }
@@ -394,7 +387,7 @@ check-xor:
 # A0's spares.
 A1_BASE     ?= $(BUILD)/8_final.odb
 A1_BASE_DEF ?= $(basename $(A1_BASE)).def
-A1_SPEF     ?= $(dir $(A1_BASE))7_4_hold.spef
+A1_SPEF     ?= $(dir $(A1_BASE))7_3_eco.spef
 A1_SRC      := $(A1_BUILD)/src
 A1_LOGS     := $(A1_BUILD)/logs
 A1_PATCHES  := $(sort $(wildcard eco/kva_a1_*.patch))
