@@ -9,3 +9,5 @@ r07,2026-12-23,240a2e0,cts,13.2,0.0,0.7,0,not run,8352,55571,50.1,first clock tr
 r08,2026-12-23,240a2e0,route,-4.8,-5.8,1.8,0,stopped,8367,55713,50.1,detailed route stopped on 22 bank pins off the M4 tracks (DRT-0255); figures at global route
 r09,2026-12-23,e5bbb58,route,16.2,0.0,-15.2,0,0,8346,55727,50.1,macro pins on tracks and port buffers; routed clean; sign-off before ECO (hold FF -15.2 ps; IR VSS 8.26%)
 r10,2026-12-23,52e9f35,eco,8.6,0.0,-7.3,0,0,8361,55837,50.2,ECO on one extracted SPEF: cfg_clk balance and hold repaired and every net routed again; make signoff gives SIGNOFF FAIL (ir; one hold endpoint; clock and data slew)
+r11,2026-12-23,1155db2,eco,2.3,0.0,-17.8,0,0,8680,58954,50.9,new grid to both core edges and bumps to the east edge; a buffer per macro clock pin; make signoff passes ir and clock slew; 3 hold endpoints and 1 slew pin left by the ECO's full route
+r12,2026-12-23,7b01895,hold,,,,,stopped,,,,hold round on r11's routed ECO database with an incremental route; 2.0 million router violations in the first pass and a stop on a port net; taken out
