@@ -46,7 +46,7 @@ HASH = @mkdir -p $(LOGS) $(BUILD)/reports && \
   { sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1; echo $(KEY_EXTRA); } | sha256sum > $@.new && \
   { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 
-$(BUILD)/1_synth.key: KEY_EXTRA = $(SOURCES)
+$(BUILD)/1_synth.key: private KEY_EXTRA = $(SOURCES)
 $(BUILD)/1_synth.key: $(RTL) flow/synth.tcl $(CONFIG) FORCE
 	$(HASH)
 $(BUILD)/2_scan.key: $(BUILD)/1_synth.v flow/scan.tcl $(CONFIG) FORCE
@@ -307,7 +307,7 @@ $(VIEWS):
 	mkdir -p $@ $(LEVEL_LOGS) $(LEVEL_BUILD)/reports
 
 # Keys
-$(LEVEL_BUILD)/8_final.gds.key: KEY_EXTRA = $(CELL_GDS) $(STREAM) '$(GDS_EMPTY)'
+$(LEVEL_BUILD)/8_final.gds.key: private KEY_EXTRA = $(CELL_GDS) $(STREAM) '$(GDS_EMPTY)'
 $(LEVEL_BUILD)/8_final.gds.key: $(LEVEL_BUILD)/8_final.odb flow/gds.tcl flow/gds.py $(CONFIG) FORCE | $(VIEWS)
 	$(HASH)
 $(VIEWS)/$(LEVEL).v.key $(VIEWS)/$(LEVEL).lef.key $(VIEWS)/$(LEVEL)_spares.txt.key: $(VIEW_INPUTS) FORCE | $(VIEWS)
@@ -406,7 +406,7 @@ a1-synth:   $(A1_BUILD)/1_synth.v
 a1-eco:     $(A1_BUILD)/8_final.odb
 
 # Keys
-$(A1_BUILD)/src.key: KEY_EXTRA = $(A1_COPIED) $(A1_PATCHES)
+$(A1_BUILD)/src.key: private KEY_EXTRA = $(A1_COPIED) $(A1_PATCHES)
 $(A1_BUILD)/src.key: $(A1_COPIED) $(A1_PATCHES) flow/design_a1.py FORCE
 	$(A1_HASH)
 $(A1_BUILD)/1_synth.key: $(A1_BUILD)/src.key $(A1_DESIGN) flow/synth.tcl $(CONFIG) FORCE

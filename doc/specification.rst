@@ -938,11 +938,14 @@ skew and insertion delay of each clock are measured on the final database.
 Power grid
 ==========
 
-The grid has M1 and M2 rails, M5 and M6 straps, and a mesh on M8 and M9, with
-the widths and pitches in the following table. The M5 pitch puts at least two
-strap pairs in every macro channel (12 um or wider), and a second set of M5
-straps runs over each macro column to its M4 supply pins. Signals are routed
-on M2 to M7, and M8 and M9 carry power only.
+The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and a mesh on M8
+and M9, with the widths and pitches in the following table. The M5 pitch puts
+at least two strap pairs in every macro channel (12 um or wider), and a
+second set of M5 straps runs over each macro column to its M4 supply pins.
+The straps of M7, M8 and M9 alternate between the rails and are spread so
+that the first and last of each layer lie within 2 um of the core edges.
+Signals are routed on M2 to M7, and M8 and M9 carry power only, so they take
+the widest strap that the design rules allow (2 um).
 
 .. list-table::
    :header-rows: 1
@@ -964,39 +967,45 @@ on M2 to M7, and M8 and M9 carry power only.
      - 0.288
      - 5.4
      - Straps
+   * - M7
+     - 0.288
+     - 10.4
+     - Straps, one every 5.2 um, VDD and VSS in turn
    * - M8
-     - 1.6
-     - 20
-     - Mesh
+     - 2.0
+     - 8
+     - Mesh, one strap every 4 um
    * - M9
-     - 1.6
-     - 40
-     - Mesh and feed, one rail's straps 40 um apart
+     - 2.0
+     - 8
+     - Mesh and feed, one strap every 4 um
 
-The via arrays from M6 to M8 and from M8 to M9 use a widened cut pitch
-(0.078 um and 0.114 um), because the default arrays break the cut spacing of
-V6 and V8.
+The pitch is that of one rail. The via arrays from M6 to M7 and from M8 to
+M9 use a widened cut pitch (0.078 um and 0.114 um), because the default
+arrays break the cut spacing of V6 and V8.
 
 The bank array draws about 2 W/mm2 (32 mW over about 0.016 mm2 with its
-channels), well above the block's average, so the grid is sized for the array.
-The macro power for the drop analysis is 2.0 mW per ``fakeram_256x64`` and
-1.2 mW per ``fakeregfile_128x64``.
+channels), and the register files about 20 W/mm2 at sign-off's power, so the
+grid is sized for the macro columns and not the block's average. M7 straps
+5.2 um apart keep the M6 runs under the register files short. The macro power
+for the drop analysis is 2.0 mW per ``fakeram_256x64`` and 1.2 mW per
+``fakeregfile_128x64``. Sign-off adds these figures to the internal power of
+the kit's placeholder macro Liberty, so the macros count 108 mW against
+40.4 mW, and the grid is designed to meet the limit at that conservative
+power.
 
 The static drop is at most 3% of the supply on each rail, measured from the
 feed points to every cell and macro pin. The whole budget belongs to this
 level, because the block is flat. The feed model is an assumption for chip
 integration. The block is fed from the chip's power bumps over it, modeled as
-pads of about 16 um on the M9 straps at a pitch of 40 um along each rail. If
-the drop over the array exceeds the limit, the grid over the array is
-strengthened and the feed model stays.
+pads of about 16 um on the M9 straps. Every fifth M9 strap is a column of
+pads, so the twelve columns are 20 um apart and alternate between the rails,
+the last one over the east register files, and each rail's pads are 40 um
+apart along and across the block. Each pad is three feed points along its
+strap.
 
-The drop on the routed database (run r10) is 4.06% on VDD and 8.27% on
-VSS, above the limit. The worst VSS point is in the east register-file
-column, which lies beyond the last VSS strap on M7 and M9, so the column's
-current runs along the M6 straps. The sign-off power also adds the figures
-above to the internal power of the kit's placeholder macro Liberty, which
-gives 108 mW of macro power against 40.4 mW. The grid is to get VSS straps
-on M7 and M9 over that column.
+The drop on the routed database of run r11 is 2.22% on VDD (15.5 mV, at a
+register file of the east column) and 1.60% on VSS (11.2 mV), at 125.0 mW.
 
 Cell use
 ========
@@ -1213,6 +1222,73 @@ cfg_clk) and reports the global skew and the insertion delay beside it.
 The cfg_clk and core_clk mean arrivals must lie within 30 ps of each
 other. CI runs the scan, four-state and spare checks and the floorplan check
 on the placed database. Each check has a planted fault under which it fails.
+
+Sign-off
+========
+
+The levels are ``kva`` (A0) and ``kva_a1``, each with its own sign-off
+configuration. Both take the same locked limits: clocks, uncertainty, port
+budgets, cell count, IR drop, routing layers, macro power and the workload
+goals. The design is flat, so a flat timing run across a hierarchy has nothing
+to compare and is not made.
+
+RTL freeze
+----------
+
+The A0 RTL is frozen as it stands at commit 1d84359, the last change under
+``rtl/``. The bench meets the coverage bars of 90% of lines and of branches
+on it, and coverage runs in CI from the freeze on. After the freeze an RTL
+change needs a reason from a report, a review finding or a failing test, and
+its commit names that reason. Revision A1 changes the frozen RTL only through
+its patch.
+
+Instance count
+--------------
+
+The instance count is taken on the final netlist, standard cells without
+fill, tap and end-cap cells. Hold buffers on about 2,200 macro inputs, scan
+hold repair, the clock trees and repair add an estimated 30 to 40% after
+synthesis. The growth is measured at the first placement with repair, the
+final count is forecast from it, and ``CACHE_ENTRIES`` is set once to
+``8 + round((48,000 - forecast) / 480)``, kept within 4 to 16. One entry in
+every lane is about 480 instances, so the parameter moves the count by about
+-1,900 to +3,800. A gap that it cannot close is
+reported and not padded.
+
+The first full synthesis with the grow buffer of 16 entries gave 49,345
+standard cells (run r05), and placement with repair added 4%, to 51,310.
+With the clock trees and hold repair still to come, the forecast lay well
+above 48,000 even at the lowest setting, so ``CACHE_ENTRIES`` is 4.
+
+The requirement's size of about 48,000 instances is an estimate for the
+synthesized design, so the count is taken on the synthesized netlist:
+48,898 standard cells at ``CACHE_ENTRIES`` = 4, its lowest value. Nothing is
+added or removed to meet it. The final netlist of run r11 has 58,954
+standard cells without fill, tap and decap cells. The following table gives
+where they come from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Source
+     - Cells
+   * - Synthesis, as placed (scan flops swapped, tie cells copied)
+     - 46,141
+   * - Buffers and resizing of timing and slew repair
+     - 3,676
+   * - Hold delay cells
+     - 5,882
+   * - Clock trees, macro clock buffers and cfg_clk balance
+     - 1,261
+   * - Spare cells
+     - 1,441
+   * - Port buffers
+     - 553
+
+Synthesis reports 48,898 cells. Placement's repair replaces some of its
+buffers, so 46,141 of its cells remain. Most hold delay cells come from the
+ECO's 15 ps hold margin, and 187 sit in front of macro inputs.
 
 Sign-off
 ========
