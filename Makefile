@@ -22,7 +22,7 @@ SDC     := flow/constraints/kva_func.sdc flow/constraints/kva_shift.sdc /opt/sig
 LOGS    := $(BUILD)/logs
 RUN_OR  := timeout 7200 $(OPENROAD) -no_init -exit
 
-.PHONY: synth scan floorplan pdn place cts groute route eco final flow-ci check-floorplan clean FORCE
+.PHONY: synth scan floorplan pdn place cts groute route eco swap final flow-ci check-floorplan clean FORCE
 
 synth:     $(BUILD)/1_synth.v
 scan:      $(BUILD)/2_scan.odb
@@ -33,6 +33,7 @@ cts:       $(BUILD)/6_cts.odb
 groute:    $(BUILD)/7_1_groute.odb
 route:     $(BUILD)/7_2_route.odb
 eco:       $(BUILD)/7_3_eco.odb
+swap:      $(BUILD)/7_4_swap.odb
 final:     $(BUILD)/8_final.odb
 
 # ============================================================================
@@ -65,7 +66,9 @@ $(BUILD)/7_2_route.key: $(BUILD)/7_1_groute.odb flow/route.tcl $(SDC) $(CONFIG) 
 	$(HASH)
 $(BUILD)/7_3_eco.key: $(BUILD)/7_2_route.odb flow/eco.tcl $(SDC) $(CONFIG) FORCE
 	$(HASH)
-$(BUILD)/8_final.key: $(BUILD)/7_3_eco.odb flow/final.tcl flow/report.tcl flow/macro_timing.tcl flow/picture.py $(SDC) $(CONFIG) FORCE
+$(BUILD)/7_4_swap.key: $(BUILD)/7_3_eco.odb flow/swap.tcl $(SDC) $(CONFIG) FORCE
+	$(HASH)
+$(BUILD)/8_final.key: $(BUILD)/7_4_swap.odb flow/final.tcl flow/report.tcl flow/macro_timing.tcl flow/picture.py $(SDC) $(CONFIG) FORCE
 	$(HASH)
 
 FORCE:
@@ -98,9 +101,17 @@ $(BUILD)/7_1_groute.odb: $(BUILD)/7_1_groute.key
 $(BUILD)/7_2_route.odb: $(BUILD)/7_2_route.key
 	timeout 14400 $(OPENROAD) -no_init -exit flow/route.tcl > $(LOGS)/7_2_route.log 2>&1 || { tail -20 $(LOGS)/7_2_route.log; exit 1; }
 
-# Repair on extracted parasitics, then an incremental route of what changed
+# Repair on extracted parasitics, then a route of every signal net on the
+# updated guides. The route needs about 28 GB at six threads and more than
+# the machine's 47 GB at eight, so its thread count is pinned apart.
+ECO_THREADS ?= 6
+
 $(BUILD)/7_3_eco.odb: $(BUILD)/7_3_eco.key
-	timeout 14400 $(OPENROAD) -no_init -exit flow/eco.tcl > $(LOGS)/7_3_eco.log 2>&1 || { tail -20 $(LOGS)/7_3_eco.log; exit 1; }
+	THREADS=$(ECO_THREADS) timeout 14400 $(OPENROAD) -no_init -exit flow/eco.tcl > $(LOGS)/7_3_eco.log 2>&1 || { tail -20 $(LOGS)/7_3_eco.log; exit 1; }
+
+# Same-footprint threshold swaps on the routed wires
+$(BUILD)/7_4_swap.odb: $(BUILD)/7_4_swap.key
+	$(RUN_OR) flow/swap.tcl > $(LOGS)/7_4_swap.log 2>&1 || { tail -20 $(LOGS)/7_4_swap.log; exit 1; }
 
 $(BUILD)/8_final.odb: $(BUILD)/8_final.key
 	$(RUN_OR) flow/final.tcl > $(LOGS)/8_final.log 2>&1 || { tail -20 $(LOGS)/8_final.log; exit 1; }
@@ -387,7 +398,7 @@ check-xor:
 # A0's spares.
 A1_BASE     ?= $(BUILD)/8_final.odb
 A1_BASE_DEF ?= $(basename $(A1_BASE)).def
-A1_SPEF     ?= $(dir $(A1_BASE))7_3_eco.spef
+A1_SPEF     ?= $(dir $(A1_BASE))7_4_swap.spef
 A1_SRC      := $(A1_BUILD)/src
 A1_LOGS     := $(A1_BUILD)/logs
 A1_PATCHES  := $(sort $(wildcard eco/kva_a1_*.patch))

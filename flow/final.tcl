@@ -5,7 +5,7 @@ source flow/config.tcl
 set build   $::env(BUILD_DIR)
 set reports $build/reports
 
-read_db $build/7_3_eco.odb
+read_db $build/7_4_swap.odb
 
 # ============================================================================
 # Fill
