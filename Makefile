@@ -139,21 +139,44 @@ clean:
 # ============================================================================
 # Sign-off
 # ============================================================================
-# Rebuilds whatever changed up to the GDS and the views, then runs the
-# sign-off command on every check and the project's own checks on the final
-# database. Every check runs whatever the others gave, and the target fails
-# if any of them failed. The verdict is the last line of signoff.log.
-OWN_CHECKS := check-floorplan check-final check-spares check-scan check-xprop check-properties
+# Rebuilds both revisions up to the GDS and the views, then runs the sign-off
+# command on every check and the project's own checks on each final
+# database. A1 is built from A0's final database whatever A0's verdict. Every
+# check runs whatever the others gave, and the target fails if any of them
+# failed. Each verdict is the last line of that level's signoff.log.
+OWN_CHECKS    := check-floorplan check-final check-spares check-scan check-xprop check-properties
+A1_OWN_CHECKS := check-final check-spares check-scan check-xprop
 
-.PHONY: signoff
-signoff: final gds views
+.PHONY: signoff signoff-kva signoff-kva_a1
+signoff:
+	@status=0; \
+	  $(MAKE) --no-print-directory signoff-kva || status=1; \
+	  $(MAKE) --no-print-directory signoff-kva_a1 || status=1; \
+	  exit $$status
+
+signoff-kva: final gds views
 	@mkdir -p $(LOGS)
 	@status=0; \
 	  signoff run signoff/kva.toml $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1 || status=1; \
-	  tail -1 $(LOGS)/signoff.log; \
+	  echo "kva: $$(tail -1 $(LOGS)/signoff.log)"; \
 	  for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check FINAL=$(BUILD)/8_final.odb > $(LOGS)/signoff_$$check.log 2>&1 \
-	      && echo "$$check: PASS" || { echo "$$check: FAIL"; status=1; }; \
+	      && echo "kva $$check: PASS" || { echo "kva $$check: FAIL"; status=1; }; \
+	  done; \
+	  exit $$status
+
+signoff-kva_a1: a1-synth a1-gds
+	@$(MAKE) --no-print-directory views LEVEL=kva_a1
+	@status=0; \
+	  signoff run signoff/kva_a1.toml $(SIGNOFF_ARGS) > $(A1_LOGS)/signoff.log 2>&1 || status=1; \
+	  echo "kva_a1: $$(tail -1 $(A1_LOGS)/signoff.log)"; \
+	  for check in $(A1_OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check BUILD=$(A1_BUILD) FINAL=$(A1_BUILD)/8_final.odb > $(A1_LOGS)/signoff_$$check.log 2>&1 \
+	      && echo "kva_a1 $$check: PASS" || { echo "kva_a1 $$check: FAIL"; status=1; }; \
+	  done; \
+	  for check in check-properties-a1 check-xor; do \
+	    $(MAKE) --no-print-directory $$check > $(A1_LOGS)/signoff_$$check.log 2>&1 \
+	      && echo "kva_a1 $$check: PASS" || { echo "kva_a1 $$check: FAIL"; status=1; }; \
 	  done; \
 	  exit $$status
 
