@@ -1016,6 +1016,16 @@ Threshold voltages
 SLVT cells are at most 35% of the cell count, and LVT is unrestricted. Flops
 and clock buffers are RVT or LVT first.
 
+The three flavors of a cell share its size and pins and differ only in the
+threshold implant, so a flavor swap on the routed database needs no new
+placement or wiring. The last hold and slew misses are closed that way after
+the ECO's route. A hold endpoint within 10 ps gets one cell of its shortest
+path moved to a slower flavor per round (SLVT to LVT, LVT to RVT), where
+that cell keeps at least 10 ps of setup slack. A data pin over 300 ps of
+slew at SS, 20 ps inside the Liberty limit, gets a faster driver where the
+driver's fanout keeps its hold margin. The margins cover the difference
+between the flow's extraction and sign-off's.
+
 Spare cells
 -----------
 
@@ -1183,7 +1193,8 @@ Own checks
 The project's own scripts cover what the sign-off command does not measure.
 They read a database as it stands and build nothing. The following table
 gives each one, the database that ``make signoff`` gives it and the items it
-judges.
+judges. For ``kva_a1`` the final, spare, scan and four-state checks read A1's
+final database.
 
 .. list-table::
    :header-rows: 1
@@ -1211,6 +1222,20 @@ judges.
    * - ``check-xprop``
      - final
      - Four-state simulation, every control output known after each reset
+   * - ``check-properties``
+     - RTL
+     - Every bench run again with assertions bound inside the design: a
+       free-list word read in the cycle that it is written is replaced by
+       the forwarded push, and an invalid table entry's page bits reach no
+       response, count update or fork copy
+   * - ``check-properties-a1``
+     - A1 RTL
+     - The same assertions on every A1 bench run, the count saturation
+       tests included
+   * - ``check-xor``
+     - A0 and A1 GDS
+     - Every layer below V1 (the cell layers and M1) of A1 against A0, flat,
+       the count of differences per layer, zero on every layer to pass
 
 The skew between the launching and capturing registers of one path is part
 of that path's timing, which sign-off checks at every corner. Of the tree
@@ -1289,62 +1314,3 @@ where they come from.
 Synthesis reports 48,898 cells. Placement's repair replaces some of its
 buffers, so 46,141 of its cells remain. Most hold delay cells come from the
 ECO's 15 ps hold margin, and 187 sit in front of macro inputs.
-
-Sign-off
-========
-
-The levels are ``kva`` (A0) and ``kva_a1``, each with its own sign-off
-configuration. Both take the same locked limits: clocks, uncertainty, port
-budgets, cell count, IR drop, routing layers, macro power and the workload
-goals. The design is flat, so a flat timing run across a hierarchy has nothing
-to compare and is not made.
-
-RTL freeze
-----------
-
-The A0 RTL is frozen as it stands at commit 1d84359, the last change under
-``rtl/``. The bench meets the coverage bars of 90% of lines and of branches
-on it, and coverage runs in CI from the freeze on. After the freeze an RTL
-change needs a reason from a report, a review finding or a failing test, and
-its commit names that reason. Revision A1 changes the frozen RTL only through
-its patch.
-
-Instance count
---------------
-
-The instance count is taken on the final netlist, standard cells without
-fill, tap and end-cap cells. Hold buffers on about 2,200 macro inputs, scan
-hold repair, the clock trees and repair add an estimated 30 to 40% after
-synthesis. The growth is measured at the first placement with repair, the
-final count is forecast from it, and ``CACHE_ENTRIES`` is set once to
-``8 + round((48,000 - forecast) / 480)``, kept within 4 to 16. One entry in
-every lane is about 480 instances, so the parameter moves the count by about
--1,900 to +3,800. A gap that it cannot close is
-reported and not padded.
-
-The first full synthesis with the grow buffer of 16 entries gave 49,345
-standard cells (run r05), and placement with repair added 4%, to 51,310.
-With the clock trees and hold repair still to come, the forecast lay well
-above 48,000 even at the lowest setting, so ``CACHE_ENTRIES`` is 4.
-
-The final netlist of run r10 has 55,837 standard cells. The following table
-gives where they come from.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 20
-
-   * - Source
-     - Cells
-   * - Synthesis
-     - 48,898
-   * - Spare cells
-     - 1,441
-   * - Port buffers
-     - 553
-   * - Clock trees, hold delay cells and timing repair
-     - 4,945
-
-About 1,800 of the hold delay cells sit on macro write data and address,
-whose hold constraint is 50 ps. The count stays above the requirement's
-figure and is recorded in the sign-off's pending list.
