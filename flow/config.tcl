@@ -136,9 +136,3 @@ set slew_margin_pct      20
 # The ECO's own extraction saw a hold endpoint met within its 5 ps margin
 # that sign-off read at -7.3 ps, so the routed repair keeps 15 ps.
 set eco_hold_margin_ps   15
-
-# Threshold swaps after the ECO route aim at 10 ps of hold and 300 ps of
-# data slew at SS, a 20 ps guard below the 320 ps limit
-set swap_hold_margin_ps  10
-set swap_slew_target_ps  300
-set swap_rounds          6

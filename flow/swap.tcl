@@ -46,6 +46,12 @@ report_worst_slack -min -digits 1
 set slower {SL L L R}
 set faster {R L L SL}
 
+# Hold is taken to 10 ps and data slew at SS to 300 ps, 20 ps inside the
+# 320 ps limit, to cover the difference from sign-off's extraction
+set swap_hold_margin_ps 10
+set swap_slew_target_ps 300
+set swap_rounds         6
+
 proc flavor_swap {cell order} {
   set master [get_property $cell ref_name]
   if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> stem flavor]} {
