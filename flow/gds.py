@@ -34,12 +34,29 @@ with open(def_file) as channel:
 design = re.search(r"^DESIGN (\S+) ;", text, re.M).group(1)
 masters = collections.Counter(re.findall(r"^\s*- \S+ (\S+)", section(text, "COMPONENTS"), re.M))
 
-# A via is the name after a point of a route, and DO x BY y makes it an array
-via_pattern = re.compile(r"\)\s+(?:MASK\s+\S+\s+)?(?!NEW\b|RECT\b|VIRTUAL\b|MASK\b)([^\s()+;]+)(?:\s+DO\s+(\d+)\s+BY\s+(\d+))?")
+# A via is a name after a point of a route or after another via, since the
+# router writes a stack as VIA23 VIA12 at one point. DO x BY y makes it an
+# array, and MASK n before it is skipped.
+keywords = {"NEW", "RECT", "VIRTUAL", "MASK", "DO", "BY", "STEP", "+", ";", "*", "(", ")"}
 vias = collections.Counter()
 for name in ("NETS", "SPECIALNETS"):
-    for found in via_pattern.finditer(section(text, name)):
-        vias[found.group(1)] += int(found.group(2) or 1) * int(found.group(3) or 1)
+    tokens = re.findall(r"[()]|[^\s()]+", section(text, name))
+    after_point = False
+    index = 0
+    while index < len(tokens):
+        token = tokens[index]
+        if token == "MASK" and after_point:
+            index += 2
+            continue
+        if after_point and token not in keywords and not re.fullmatch(r"-?\d+", token):
+            count = 1
+            if index + 4 < len(tokens) and tokens[index + 1] == "DO" and tokens[index + 3] == "BY":
+                count = int(tokens[index + 2]) * int(tokens[index + 4])
+                index += 4
+            vias[token] += count
+        else:
+            after_point = token == ")"
+        index += 1
 del text
 
 # ============================================================================
