@@ -33,7 +33,7 @@ cts:       $(BUILD)/6_cts.odb
 groute:    $(BUILD)/7_1_groute.odb
 route:     $(BUILD)/7_2_route.odb
 eco:       $(BUILD)/7_3_eco.odb
-swap:      $(BUILD)/7_4_swap.odb
+swap:      $(BUILD)/7_4_swap.txt
 final:     $(BUILD)/8_final.odb
 
 # ============================================================================
@@ -68,7 +68,7 @@ $(BUILD)/7_3_eco.key: $(BUILD)/7_2_route.odb flow/eco.tcl $(SDC) $(CONFIG) FORCE
 	$(HASH)
 $(BUILD)/7_4_swap.key: $(BUILD)/7_3_eco.odb flow/swap.tcl $(SDC) $(CONFIG) FORCE
 	$(HASH)
-$(BUILD)/8_final.key: $(BUILD)/7_4_swap.odb flow/final.tcl flow/report.tcl flow/macro_timing.tcl flow/picture.py $(SDC) $(CONFIG) FORCE
+$(BUILD)/8_final.key: $(BUILD)/7_3_eco.odb $(BUILD)/7_4_swap.txt flow/final.tcl flow/report.tcl flow/macro_timing.tcl flow/picture.py $(SDC) $(CONFIG) FORCE
 	$(HASH)
 
 FORCE:
@@ -109,8 +109,9 @@ ECO_THREADS ?= 6
 $(BUILD)/7_3_eco.odb: $(BUILD)/7_3_eco.key
 	THREADS=$(ECO_THREADS) timeout 14400 $(OPENROAD) -no_init -exit flow/eco.tcl > $(LOGS)/7_3_eco.log 2>&1 || { tail -20 $(LOGS)/7_3_eco.log; exit 1; }
 
-# Same-footprint threshold swaps on the routed wires
-$(BUILD)/7_4_swap.odb: $(BUILD)/7_4_swap.key
+# Same-footprint threshold swaps on the routed wires, as a list that the
+# final stage applies
+$(BUILD)/7_4_swap.txt: $(BUILD)/7_4_swap.key
 	$(RUN_OR) flow/swap.tcl > $(LOGS)/7_4_swap.log 2>&1 || { tail -20 $(LOGS)/7_4_swap.log; exit 1; }
 
 $(BUILD)/8_final.odb: $(BUILD)/8_final.key

@@ -5,7 +5,29 @@ source flow/config.tcl
 set build   $::env(BUILD_DIR)
 set reports $build/reports
 
-read_db $build/7_4_swap.odb
+read_db $build/7_3_eco.odb
+
+# ============================================================================
+# Threshold swaps
+# ============================================================================
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set swaps 0
+set channel [open $build/7_4_swap.txt]
+foreach line [split [string trim [read $channel]] "\n"] {
+  if {$line eq ""} {
+    continue
+  }
+  lassign $line name master
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [$db findMaster $master] eq "NULL"} {
+    error "final: no instance $name or master $master for a threshold swap"
+  }
+  $inst swapMaster [$db findMaster $master]
+  incr swaps
+}
+close $channel
+puts "final: $swaps threshold swaps applied"
 
 # ============================================================================
 # Fill

@@ -80,6 +80,11 @@ proc worst_pin_slack {pins property} {
 
 set log [open $reports/swap.txt w]
 
+set masters_before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
 # ============================================================================
 # Hold
 # ============================================================================
@@ -142,6 +147,130 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
 }
 
 # ============================================================================
+# Clock arrival
+# ============================================================================
+# An endpoint with no data cell left to slow gets an earlier capture clock
+# or a later launch clock: the clock driver of the capturing cell moves to a
+# faster flavor, or that of the launching register to a slower one. A swap
+# is taken back if any pin of a cell on that clock net ends under its hold
+# or setup margin, or under its slack before the swap where that was lower.
+set clock_pins {CLK clk rclk wclk}
+
+proc clock_driver {cell} {
+  global clock_pins
+  foreach name $clock_pins {
+    set pin [get_pins -quiet [get_full_name $cell]/$name]
+    if {[llength $pin]} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver]} {
+        return [get_cells -of_objects $driver]
+      }
+    }
+  }
+  return ""
+}
+
+# Registers and macros below a clock driver, through buffers, inverters
+# and clock gates
+proc clocked_cells {driver} {
+  global clock_pins
+  set cells {}
+  set net [get_nets -of_objects [output_pins $driver]]
+  foreach sink [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $sink]
+    if {[regexp {^ICG} [get_property $cell ref_name]]} {
+      lappend cells $cell {*}[clocked_cells $cell]
+    } elseif {[regexp {^(BUF|INV|CKINV)} [get_property $cell ref_name]]} {
+      lappend cells {*}[clocked_cells $cell]
+    } elseif {[get_property $sink lib_pin_name] in $clock_pins} {
+      lappend cells $cell
+    }
+  }
+  return $cells
+}
+
+proc clocked_slack {driver} {
+  global clock_pins
+  set hold  1e9
+  set setup 1e9
+  foreach cell [clocked_cells $driver] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] in $clock_pins} {
+        continue
+      }
+      set hold  [expr {min($hold, [worst_pin_slack [list $pin] slack_min])}]
+      set setup [expr {min($setup, [worst_pin_slack [list $pin] slack_max])}]
+    }
+  }
+  return [list $hold $setup]
+}
+
+# The first driver up the tree from a clocked cell that has a flavor left,
+# at most three levels up
+proc clock_driver_to_swap {cell order} {
+  set driver [clock_driver $cell]
+  for {set level 0} {$level < 3 && $driver ne ""} {incr level} {
+    if {[flavor_swap $driver $order] ne ""} {
+      return $driver
+    }
+    set input [get_pins -quiet -of_objects $driver -filter "direction == input"]
+    set upstream [get_pins -quiet -of_objects [get_nets -of_objects [lindex $input 0]] -filter "direction == output"]
+    set driver [expr {[llength $upstream] ? [get_cells -of_objects $upstream] : ""}]
+  }
+  return ""
+}
+
+proc try_clock_swap {driver order} {
+  global swap_hold_margin_ps setup_margin_ps log
+  set new [flavor_swap $driver $order]
+  if {$new eq ""} {
+    return 0
+  }
+  set old [get_property $driver ref_name]
+  lassign [clocked_slack $driver] hold setup
+  replace_cell $driver $new
+  lassign [clocked_slack $driver] hold_now setup_now
+  if {$hold_now < min($hold, $swap_hold_margin_ps) || $setup_now < min($setup, $setup_margin_ps)} {
+    replace_cell $driver $old
+    return 0
+  }
+  puts $log [format "clock %s %s %s hold %.1f to %.1f setup %.1f to %.1f" \
+    [get_full_name $driver] $old $new $hold $hold_now $setup $setup_now]
+  return 1
+}
+
+set clock_swaps 0
+for {set round 1} {$round <= $swap_rounds} {incr round} {
+  set short {}
+  foreach path [find_timing_paths -path_delay min -slack_max $swap_hold_margin_ps -group_path_count 1000 -endpoint_path_count 1] {
+    lappend short [get_property $path endpoint] [get_property $path startpoint]
+  }
+  set swapped 0
+  foreach {end_pin start_pin} $short {
+    if {[string first / [get_full_name $end_pin]] < 0 || [get_property $end_pin slack_min] >= $swap_hold_margin_ps} {
+      continue
+    }
+    set capture [clock_driver_to_swap [get_cells -of_objects $end_pin] $faster]
+    if {$capture ne "" && [try_clock_swap $capture $faster]} {
+      incr swapped
+      continue
+    }
+    if {[string first / [get_full_name $start_pin]] >= 0} {
+      set launch [clock_driver_to_swap [get_cells -of_objects $start_pin] $slower]
+      if {$launch ne "" && [try_clock_swap $launch $slower]} {
+        incr swapped
+      }
+    }
+  }
+  incr clock_swaps $swapped
+  puts "swap: clock round $round, $swapped clock drivers swapped"
+  if {!$swapped} {
+    break
+  }
+}
+puts "swap: $clock_swaps clock drivers swapped for hold"
+
+# ============================================================================
 # Slew
 # ============================================================================
 # A data pin over the slew target at SS gets its driver moved to a faster
@@ -181,7 +310,16 @@ foreach {pin slew} $over {
 close $log
 puts "swap: $hold_swaps cells slowed for hold, $slew_swaps drivers sped up for slew"
 
-write_db $build/7_4_swap.odb
+# Extraction drops the wires' patches from the database, so the final stage
+# applies the swaps to the ECO database instead of this one being written
+set channel [open $build/7_4_swap.txt w]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $masters_before [$inst getName]] && [dict get $masters_before [$inst getName]] ne $master} {
+    puts $channel "[$inst getName] $master"
+  }
+}
+close $channel
 
 # ============================================================================
 # Reports
