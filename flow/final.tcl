@@ -18,7 +18,7 @@ foreach line [split [string trim [read $channel]] "\n"] {
   if {$line eq ""} {
     continue
   }
-  lassign $line name master
+  lassign [split $line " "] name master
   set inst [$block findInst $name]
   if {$inst eq "NULL" || [$db findMaster $master] eq "NULL"} {
     error "final: no instance $name or master $master for a threshold swap"
