@@ -9,8 +9,10 @@ cases through it: area and pin counts against the floorplan, timing budgets,
 clock and power plans, and the design's own hazards. Findings R1 to R13 come
 from that review, and S1 to S5 from a second review of the plan. Each
 finding stands with its failing case, its severity, the change made to the
-design and the test or run that covers it. The fixes are part of the
-Hongze-KVA Block Specification.
+design and the test or run that covers it, with its result in run r13. The
+fixes are part of the Hongze-KVA Block Specification. Every testbench run
+named below passed in the sign-off of run r13, on the RTL and on the final
+netlist.
 
 Findings
 ========
@@ -89,7 +91,7 @@ margin.
        release of other sequences complete), passing at A0. In the A1 bench
        the same run parks four new sequences while the low flag is set and
        completes an append, a fork and a copy-on-write append of running
-       sequences beside them (``kva_a1`` sign-off, see the README).
+       sequences beside them, passing in ``make check-properties-a1``.
    * - R7
      - ``core_rst_n`` falls just after an edge with a gather valid and ready.
        A two-flop synchronizer with synchronous reset keeps ready high until
@@ -99,8 +101,8 @@ margin.
        output flop asynchronously. Those flops stay out of scan, and
        recovery and removal are timed.
      - ``+test=reset_core``, ``+test=reset_cfg``, ``+test=reset_both``,
-       recovery and removal in the sign-off timing check (met on the routed
-       database, run r09)
+       recovery and removal in the sign-off timing check, met at every
+       corner in run r13
    * - R8
      - 2,048 free pages divided by 64 is 32, which reads 0 in the 5-bit free
        level, so the first completion after reset reports an empty pool.
@@ -122,9 +124,9 @@ margin.
      - Inner channels are 18 um and outer ones 12 um, and the per-lane
        dispatch registers sit in a band south of the array.
      - Placement runs r01 to r05 in ``runs/`` and ``make check-floorplan``
-       (channel widths), passing. Global route overflow is 0 in every run
-       since r07, r11 included. The dispatch band is not fenced, and the
-       density of each channel is not reported.
+       (channel widths), passing in run r13. Global route overflow is 0 in
+       every run since r07, r13 included. The dispatch band is not fenced,
+       and the density of each channel is not reported.
    * - R11
      - The banks put 32 mW into about 0.016 mm2. Scaled from 2.7% at
        1.6 W/mm2 with one feed point per 50 um bump, the drop over the array
@@ -135,10 +137,10 @@ margin.
        feed points modeled as 16 um pads on the M9 straps at 40 um, and a
        stronger grid over the array rather than another feed.
      - Sign-off ``ir`` check at ``kva``, the early grid check in CI, and
-       ``check_power_grid`` on both rails in the grid stage. The ``ir``
-       check on the routed database fails (run r09): VDD 3.89% and VSS
-       8.26%, worst at the east register-file column, which has no VSS
-       strap on M7 or M9 over it. Open in the sign-off pending list.
+       ``check_power_grid`` on both rails in the grid stage. After the grid
+       was taken to both core edges with bumps to the east edge (run r11),
+       the ``ir`` check passes in run r13 with 2.22% (15.5 mV) on the worse
+       rail, at the east register files.
    * - R12
      - Inside the array, rows exist only in channels about 45 um apart. A
        32 um grid lands clusters in two of five channels, and a point in the
@@ -147,8 +149,9 @@ margin.
      - A cluster column in every macro channel at most 32 um apart, a 24 um
        grid elsewhere, distance measured Manhattan, and a script that reports
        the worst row site.
-     - ``make check-spares`` on the placed design (area share, worst row
-       site, clock leaves), run r06.
+     - ``make check-spares`` on the placed design in CI and on the final
+       database in ``make signoff`` (area share, worst row site, clock
+       leaves), passing in run r13.
    * - R13
      - Hold buffers on about 2,200 macro inputs, scan hold repair, taps and
        the clock tree add 15,000 to 20,000 instances after synthesis, while
@@ -158,9 +161,11 @@ margin.
        from the first placement's growth, set ``CACHE_ENTRIES`` once from the
        forecast, and report any gap.
      - Synthesis and placement records r01 to r05 in ``runs/``. Synthesis
-       already gives about 49,000 standard cells, so ``CACHE_ENTRIES`` is set
-       to 4, its lowest value, and the count after the clock trees and hold
-       repair is forecast above the target. The gap stays open.
+       gives 48,898 standard cells at ``CACHE_ENTRIES`` = 4, its lowest
+       value, and the requirement's figure is taken on the synthesized
+       netlist. The final netlist's count and its breakdown (spares, clock
+       trees, hold cells, port buffers) are given in the Hongze-KVA Block
+       Specification, section Instance count.
    * - S1
      - With the A0 pool empty, or in A1 with the low flag set and four
        new-sequence appends waiting, four refused commands that return to the
@@ -199,7 +204,8 @@ margin.
        spare-cell script.
      - ``make check-spares`` traces every spare flop's clock to the clock
        port through buffers and inverters only, on the placed database in
-       CI and on the final database in ``make signoff``.
+       CI and on the final database in ``make signoff``, passing in run
+       r13, and its planted fault ``spare_clock_gated`` fails it.
    * - S5
      - Counters clocked by cfg_clk sample core events at half rate, so an
        append of 8 blocks, allocating in 8 consecutive core cycles, adds 4

@@ -14,8 +14,7 @@ without a change to the chip netlist. The behaviour at the ports and the
 registers is given in the Hongze-KVA Interface Specification, and the
 internal design in the Hongze-KVA Block Specification.
 
-Figures that come from the final run are left as named placeholders of the
-form [FINAL: name] and are listed in `Placeholders`_.
+Figures that come from a run are those of run r13, the A0 sign-off.
 
 Outline and layers
 ==================
@@ -189,10 +188,10 @@ connected to nothing inside the block, and ``axi_bresp[0]`` and
 Supply pins
 -----------
 
-The supply pins ``VDD`` and ``VSS`` are the M9 straps of the mesh, 1.6 um
+The supply pins ``VDD`` and ``VSS`` are the M9 straps of the mesh, 2.0 um
 wide and running north to south from y = 2.151 to 181.719 um. The straps of
-one rail are 40 um apart, and the rails alternate every 20 um. Their centres
-are given in the following table.
+one rail are 8 um apart, and the rails alternate every 4 um, 30 straps of
+each. Their centres are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -201,13 +200,12 @@ are given in the following table.
    * - Pin
      - Strap centres (x, um)
    * - ``VSS``
-     - 12.16, 52.16, 92.16, 132.16, 172.16, 212.16
+     - 4.904 to 236.904, every 8
    * - ``VDD``
-     - 32.16, 72.16, 112.16, 152.16, 192.16, 232.16
+     - 8.904 to 240.904, every 8
 
-The grid is to get VSS straps over the east register-file column (Hongze-KVA
-Block Specification, section "Power grid"), which may add VSS straps east of
-212.16 um. The strap list of the release is [FINAL: M9 strap list].
+The straps cover every macro column up to both core edges (Hongze-KVA Block
+Specification, section Power grid).
 
 Clocks
 ======
@@ -262,13 +260,13 @@ which the budgets of `Port budgets`_ count.
      - TT
      - FF
    * - ``core_clk``
-     - [FINAL: core_clk insertion SS]
-     - [FINAL: core_clk insertion TT]
-     - [FINAL: core_clk insertion FF]
+     - 357.4 ps
+     - 263.5 ps
+     - 211.8 ps
    * - ``cfg_clk``
-     - [FINAL: cfg_clk insertion SS]
-     - [FINAL: cfg_clk insertion TT]
-     - [FINAL: cfg_clk insertion FF]
+     - 368.5 ps
+     - 272.7 ps
+     - 217.0 ps
 
 The Liberty views carry the same insertion inside their arcs, since they
 are written from the propagated trees.
@@ -313,7 +311,7 @@ the chip needs no timing relation between a reset and its clock.
 
 Only the functional and the shift modes are timed. Capture with
 ``test_mode`` high and ``scan_en`` low is not among the signed-off modes.
-The nine chains have the lengths [FINAL: scan chain lengths], chains 0 to 7
+The nine chains have the lengths 1,178, 1,178, 1,179, 1,178, 1,178, 1,179, 1,178, 1,179 and 94 flops, chains 0 to 7
 on core_clk and chain 8 on cfg_clk. ``scan_out`` is low in functional
 operation.
 
@@ -385,8 +383,9 @@ Power
 The block has one supply domain, VDD and VSS, at 0.70 V nominal, and no
 power switch, level shifter or isolation. The corners are given in
 `Views`_. The feed assumed for the sign-off drop is a bump pad of about
-16 um over the M9 straps, 40 um apart along each rail, with the VSS pads
-half a pitch (20 um) north of the VDD pads. The pad centres are given in
+16 um over the M9 straps, in columns 40 um apart for each rail and 20 um
+apart between the rails, with the VSS pads half a pitch (20 um) north of
+the VDD pads. The pad centres are given in
 the following table. Each pad is modelled as three feed points 6 um apart
 along the strap under it.
 
@@ -398,19 +397,19 @@ along the strap under it.
      - On the straps at x (um)
      - Pad centres at y (um)
    * - ``VDD``
-     - 32.16 to 232.16, every 40
-     - 20, 60, 100, 140
+     - 16.904 to 216.904, every 40
+     - 11.935 to 171.935, every 40
    * - ``VSS``
-     - 12.16 to 212.16, every 40
-     - 40, 80, 120, 160
+     - 36.904 to 236.904, every 40
+     - 31.935 to 151.935, every 40
 
 The chip's bump map must place a pad of each rail at least this densely
 over the block, or the block's drop must be analysed again with the chip's
 own feed. The whole static drop budget of 3% of the supply belongs to the
 block, measured from these feed points, so the chip's drop to the bumps
-comes on top of it. The power at the workload at TT is [FINAL: power at
-the workload, TT], of which [FINAL: macro power] is macros, and the static
-drop is [FINAL: static drop VDD] on VDD and [FINAL: static drop VSS] on VSS.
+comes on top of it. The power at the workload at TT is 125.0 mW, of which
+108.1 mW is macros, and the static drop is 2.22% (15.5 mV) on VDD and
+1.60% (11.2 mV) on VSS (run r13).
 
 The macro power is the specification's 2.0 mW per ``fakeram_256x64`` and
 1.2 mW per ``fakeregfile_128x64`` added to the internal power of the kit's
@@ -556,27 +555,3 @@ memory supplier. The block's DRC and LVS took the macros as their LEF pins.
 ``make picture`` (or ``make picture LEVEL=kva_a1``) draws the placement
 density beside the signal wiring on M2 to M7, with macros and pins in both,
 into the revision's ``reports`` folder.
-
-Placeholders
-============
-
-The figures that come from the final run are named in the following
-table, with where each is read.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Placeholder
-     - Source
-   * - M9 strap list
-     - ``VDD`` and ``VSS`` pins of ``L.lef``
-   * - core_clk and cfg_clk insertion at SS, TT and FF
-     - Mean register clock arrival of ``make check-final`` (SS and FF) and
-       of a TT session on the final database
-   * - Scan chain lengths
-     - ``reports/scan_chains.txt`` of the final build
-   * - Power at the workload, TT, and macro power
-     - Sign-off power figure of the final run
-   * - Static drop on VDD and VSS
-     - Sign-off drop figures of the final run

@@ -1288,7 +1288,7 @@ above 48,000 even at the lowest setting, so ``CACHE_ENTRIES`` is 4.
 The requirement's size of about 48,000 instances is an estimate for the
 synthesized design, so the count is taken on the synthesized netlist:
 48,898 standard cells at ``CACHE_ENTRIES`` = 4, its lowest value. Nothing is
-added or removed to meet it. The final netlist of run r11 has 58,954
+added or removed to meet it. The final netlist of run r13 has 58,983
 standard cells without fill, tap and decap cells. The following table gives
 where they come from.
 
@@ -1298,12 +1298,13 @@ where they come from.
 
    * - Source
      - Cells
-   * - Synthesis, as placed (scan flops swapped, tie cells copied)
-     - 46,141
-   * - Buffers and resizing of timing and slew repair
-     - 3,676
+   * - Synthesis, as placed (scan flops swapped, tie cells copied, scan-out
+       gates)
+     - 46,289
+   * - Buffers of timing and slew repair
+     - 3,531
    * - Hold delay cells
-     - 5,882
+     - 5,908
    * - Clock trees, macro clock buffers and cfg_clk balance
      - 1,261
    * - Spare cells
@@ -1312,5 +1313,5 @@ where they come from.
      - 553
 
 Synthesis reports 48,898 cells. Placement's repair replaces some of its
-buffers, so 46,141 of its cells remain. Most hold delay cells come from the
+buffers, so 46,289 of its cells remain. Most hold delay cells come from the
 ECO's 15 ps hold margin, and 187 sit in front of macro inputs.

@@ -11,3 +11,5 @@ r09,2026-12-23,e5bbb58,route,16.2,0.0,-15.2,0,0,8346,55727,50.1,macro pins on tr
 r10,2026-12-23,52e9f35,eco,8.6,0.0,-7.3,0,0,8361,55837,50.2,ECO on one extracted SPEF: cfg_clk balance and hold repaired and every net routed again; make signoff gives SIGNOFF FAIL (ir; one hold endpoint; clock and data slew)
 r11,2026-12-23,1155db2,eco,2.3,0.0,-17.8,0,0,8680,58954,50.9,new grid to both core edges and bumps to the east edge; a buffer per macro clock pin; make signoff passes ir and clock slew; 3 hold endpoints and 1 slew pin left by the ECO's full route
 r12,2026-12-23,7b01895,hold,,,,,stopped,,,,hold round on r11's routed ECO database with an incremental route; 2.0 million router violations in the first pass and a stop on a port net; taken out
+r13,2026-12-23,cd5250d,signoff,3.5,0.0,1.8,0,0,8683,58983,50.9,clean build; threshold swaps after the ECO route (12 launching flops and 9 clock drivers) take hold from -19.0 to +1.8 ps with no wire change; make signoff-kva gives SIGNOFF PASS with every own check passing
+r13-a1,2026-12-23,cd5250d,a1 signoff,3.5,0.0,1.8,0,4,8683,58983,50.9,A1 metal-only ECO on r13's A0 (7 and 22 spares); timing and equivalence pass; 64 V1 vias change M1 (XOR 165 on M1) and 12 corner spacings, so A1 is not signed off

@@ -3,16 +3,16 @@ kva,bench_allocations_per_cycle,1
 kva,bench_releases_per_cycle,1
 kva,bench_translation_latency_cycles,6
 kva,bench_translations_per_cycle,8
-kva,cell_area_um2,8360.9
+kva,cell_area_um2,8682.75
 kva,core_area_um2,43359.2
 kva,die_area_um2,45196.7
 kva,excepted_endpoints,16
 kva,exceptions,10
-kva,hold_slack_ns,-0.007314
+kva,hold_slack_ns,0.001773
 kva,max_delays_ns,3.75
 kva,period_ns,1.25
-kva,power_mw,124.91
-kva,setup_slack_ns,0.008642
+kva,power_mw,125.041
+kva,setup_slack_ns,0.003479
 kva,synth_cells,48898
 kva,timed_endpoints,42619
-kva,wire_length_um,469119
+kva,wire_length_um,472364

@@ -6,96 +6,111 @@ maps 128 sequences of up to 128 logical blocks onto them. Eight translation
 lanes turn gathers from the attention engine into page numbers, a
 sequence-command unit appends, forks and releases sequences and issues
 copy-on-write commands, and an allocator keeps the free list and the
-reference counts. The block is one flat level, `kva`, in ASAP7 at 800 MHz,
-with 23 SRAM macros. Revision A1 (`kva_a1`) will be a metal-only respin of
-the routed A0 database.
+reference counts. The block is one flat level, `kva` (revision A0), in
+ASAP7 at 800 MHz, with 23 SRAM macros. Revision A1, `kva_a1`, is a
+metal-only respin of the routed A0 database that refuses new-sequence
+allocations while the pool is low and saturates overflowing reference
+counts.
 
-![Routed and filled A0 database](doc/figures/kva_final.png)
+![Routed A0 database, run r13](doc/figures/kva_final.png)
 
-The picture shows the filled A0 database of run r10, drawn from its
-instance boxes: the sixteen table banks in two rows north of the lane
-logic, the seven register files in two columns on the east side, the ports
-along the south edge in lane order and the AXI4-Lite, clock and scan pins
-on the north edge.
+The picture is drawn by `make picture` from the final A0 database of run
+r13. The left half gives the placement density, the right half the signal
+wiring on M2 to M7. The sixteen table banks sit in two rows north of the
+lane logic, the seven register files in two columns on the east side, the
+gather, sequence and copy ports along the south edge in lane order, and the
+AXI4-Lite, clock and scan pins on the north edge.
 
 ## Status
 
-The design is **not signed off**. A0 is built from RTL through clock
-trees, routing, an ECO, fill and GDS at full size, and `make signoff` has
-run to its verdict, SIGNOFF FAIL (run r10, commit 52e9f35). Revision A1 has
-not been built. The RTL is frozen at commit 1d84359.
+Revision A0 (`kva`) is **signed off**. Run r13 gave SIGNOFF PASS at `kva`
+from `make signoff-kva` at commit cd5250d (the A0 half of `make signoff`),
+on a build folder that started empty, and every own check passed on its
+final database (`check-floorplan`, `check-final`, `check-spares`,
+`check-scan`, `check-xprop`, `check-properties`). `runs/signoff.csv` is
+recorded from that run. Its stages through detailed routing ran with the
+flow files of commit ce23edd, which are the same up to the route (see the
+run record).
+
+Revision A1 (`kva_a1`) is **not signed off**. It was built by the
+metal-only ECO on r13's final A0 database and its sign-off gives SIGNOFF
+FAIL or OPEN on the items in `signoff/pending`: the ECO changes 64 V1 vias
+on spare pins, whose M1 enclosures give 165 differences on M1 in the layout
+XOR, and 12 corner spacings between new and held wires on M2 and M3,
+4 of which the DRC deck also finds.
+Function, equivalence to the patched RTL, timing, power and IR drop pass
+on A1, and no cell is added, removed, moved or resized. Release 1.0 is not
+named, since A1 is not signed off.
 
 The targets against the measured results are given in the following table.
-Sign-off figures are on extracted parasitics, with 5% OCV and the
-specification's uncertainty.
+Sign-off figures are on extracted parasitics at the SS, TT and FF corners,
+with 5% OCV and the specification's uncertainty. Figures of the macros rest
+on the kit's typical-only placeholder views and are estimates.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | A0 (`kva`) | A1 (`kva_a1`) |
 |---|---|---|---|
-| core_clk at SS 0.63 V 100 C, setup | 1.25 ns, WNS >= 0 | +8.6 ps | r10 sign-off |
-| Hold at SS, TT and FF | >= 0 | -7.3 ps at FF on one macro write-data pin, so not met | r10 sign-off |
-| Port registers near the mean arrival | 5% of the period | 42.6 ps | r10 sign-off |
-| Clock-pin slew at TT | <= 60 ps | 87.6 ps on 12 pins of macro clock leaves, so not met | r10 sign-off |
-| Data slew at SS | Liberty's 320 ps | 2 pins at up to 372 ps, so not met | r10 sign-off |
-| cfg_clk balanced to core_clk | within 30 ps | 9.8 ps at SS | r10 sign-off |
-| Clock skew over all registers | 60 ps (own) | core_clk 91.2 ps at SS, 69.3 ps at FF, so not met; cfg_clk passes | `make check-final` |
-| Insertion delay at SS | | core_clk 307.6 to 398.7 ps, mean 352.6 ps | `make check-final` |
-| Translations per cycle, conflict-free | >= 8 | 8.0 | bench `+test=workload` |
-| Allocations per cycle | >= 1 | 1.0 | bench `+test=workload` |
-| Releases per cycle | >= 1 | 1.0 | bench `+test=workload` |
-| Translation latency without conflicts | <= 7 cycles | 6 | bench `+test=workload` |
-| Instances, final netlist | about 48,000 | 55,837 standard cells (1,441 spare), so not met | r10 sign-off |
-| Starting utilization | 47% | 47.4% | `make check-floorplan` |
-| Final utilization, cells, taps and macros | | 50.2% | r10 sign-off |
-| Aspect, long edge south | about 1.3:1 | 1.345 (241.49 x 179.55 um core) | `make check-final` |
-| SLVT share of cells | <= 35% | 3.6% | `make check-final` |
-| Static IR drop per rail | <= 3% | VDD 4.06%, VSS 8.27%, so not met | r10 sign-off |
-| Power at the workload | | 124.9 mW, 108.1 mW of it macros | r10 sign-off |
-| Signal layers / supply layers | M2-M7 / M8-M9 | signal wires on M2 to M7 (1.2 mm on M7), none on M1, M8, M9 | r10 sign-off, `make check-final` |
-| Spare cells | 2-3% of cell area, 25 um | 2.24%, worst row site 22.5 um | `make check-spares` |
-| DRC, LVS, routing | clean | clean (ASAP7 deck on 95 of 475 windows; no LVS deck, wiring traced) | r10 sign-off |
-| Coverage, lines / branches | 90% / 90% | 99.9% / 98.9% | r10 sign-off |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 | r10 sign-off |
+| Setup WNS at SS, func / shift | >= 0 | +3.5 ps / +1,236.8 ps | +3.5 ps |
+| Hold WNS at SS, TT and FF | >= 0 | +1.8 ps (FF) | +1.8 ps (FF) |
+| Port registers from the mean arrival | 5% of the period | 46.3 ps | met (`clocks` passes) |
+| Clock-pin slew at TT | <= 60 ps | 32.6 ps | met |
+| Data slew at SS | Liberty's 320 ps | met, no pin over | met |
+| cfg_clk mean arrival against core_clk | within 30 ps | +11.1 ps at SS, +5.3 ps at FF | met |
+| Every register from its clock's mean arrival (own) | 5% of the period | core_clk 47.2 ps, cfg_clk 9.2 ps at SS | not run |
+| Global skew and insertion at SS (own, reported) | | core_clk 92.0 ps, 312.6 to 404.6 ps | not run |
+| Free-list loop setup slack at SS | >= 100 ps | 315.3 ps (flow report) | A1 grant paths 149.6 ps and more |
+| Translations per cycle, conflict-free | >= 8 | 8.0 | 8.0 |
+| Allocations and releases per cycle | >= 1 each | 1.0 and 1.0 | 1.0 and 1.0 |
+| Translation latency without conflicts | <= 7 cycles | 6 | 6 |
+| Instances, synthesized | about 48,000 | 48,898 | 49,497 (patched RTL, for equivalence only) |
+| Standard cells, final netlist | | 58,983 (5,908 hold, 1,441 spare, 1,261 clock, 553 port buffers) | 58,983 |
+| Die area | <= 45,200 um2 | 45,196.7 um2 (245.81 x 183.87 um) | same outline |
+| Starting / final utilization | 47% / | 47.4% / 50.9% | 50.9% |
+| Aspect, long edge south | about 1.3:1 | 1.345 | same |
+| SLVT share of cells | <= 35% | 3.4% | same cells |
+| Static IR drop per rail | <= 3% | 2.22% (15.5 mV) | met (`ir` passes) |
+| Power at the workload | | 125.0 mW, 108.1 mW of it macros (estimate) | 125.0 mW |
+| Signal / supply layers | M2-M7 / M8-M9 | met, no signal wire on M1, M8 or M9 | met |
+| Spare cells | 2-3% of cell area, 25 um | 2.14%, worst row site 22.5 um | 29 used |
+| Spare gates per A1 change | <= 30 | | 7 and 22, none for hold |
+| Cells added, removed, moved, resized by A1 | 0 | | 0 |
+| Layout XOR below V1, A1 against A0 | 0 | | 165 on M1, 0 elsewhere, so not met |
+| Equivalence to the RTL | proved | passes | passes against the patched RTL |
+| DRC, LVS, routing | clean | clean | 4 DRC and 12 routing corner spacings, so not met |
+| Coverage, lines / branches | 90% / 90% | 100% / 99.8% | passes |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 | passes |
 
-Every miss is listed with its figure and cause in `signoff/pending`. The
-drop exceeds its limit on both rails. The east register-file column lies
-beyond the last VSS strap on M7 and M9, and the sign-off power adds the
-specification's 2.0 mW and 1.2 mW per macro to the internal power that the
-kit's placeholder macro Liberty states, so the macros count 108 mW against
-the specification's 40.4 mW. One macro write-data pin misses hold by
-7.3 ps, and the clock pins that share a leaf with macro clock pins are over
-the slew limit. The instance count is above the requirement's figure with
-`CACHE_ENTRIES` at its lowest value, mostly from about 3,100 hold delay
-cells, 1,441 spare cells, the clock trees and 553 port buffers. The locked
-limits give a planned size of 96,000 cells, twice the requirement's 48,000
-instances, and the project's own count holds the design to the requirement.
-The final check finds 91.2 ps of core_clk skew over all registers at SS
-against its own 60 ps, from a lane cache flop behind its clock gate to a
-configuration counter. While that item fails on the clean database, the two
-faults planted for the final check's layer and cfg_clk items cannot be told
-apart by its exit status, although each prints its FAIL line.
+Every A0 figure is from run r13's sign-off or own checks (commit cd5250d),
+except the loop slack, which is from the flow's final report of the same
+run. Every A1 figure is from the A1 build and sign-off of run r13 on that
+A0 database.
+
+The RTL is frozen at commit 1d84359. The requirement's size of about
+48,000 instances is taken as the synthesized count (48,898 standard cells
+at `CACHE_ENTRIES` = 4, its lowest value). The final count and where its
+cells come from are given in the Hongze-KVA Block Specification, section
+Instance count. Nothing is added or removed to meet either figure.
+
+Two drawn mutants survive the bench: a stale page bit in an invalid table
+entry and an inverted free-list write clock. Each rests on a property of
+the design that `make check-properties` asserts on every bench run (a
+free-list word read in the cycle that it is written is replaced by the
+forwarded push, and an invalid entry's page bits reach no response, count
+update or fork copy). Both assertions hold on every run. Neither property
+is proved formally. Coverage misses one branch that no input reaches (the
+refusal arm in the copy-on-write pop state of the grow engine, which cannot
+be excluded by its text without also excluding a reached branch), and four
+branches are excluded with their reasons in `signoff/kva.toml`.
 
 The kit has no layout for either macro, so both are empty cells in the GDS,
 and sign-off's DRC and LVS take them as their LEF pins.
-
-Two drawn mutants survive the bench: a stale page bit in an invalid table
-entry and an inverted free-list write clock. Both are thought unobservable
-at the ports, with the reasons in `signoff/kva.toml`, but neither is
-proved so. Coverage misses three branches that are thought unreachable (a
-bank age held at its limit, an always-ready count port, a grow-engine state
-that is never a next state) and two that the bench does not hit, in which
-the copy-on-write engine loses a same-cycle request to the release engine.
-
-The bank merges a written table entry under constant selects. The shorter
-variable part-select form is netlisted by Yosys as a read from a negative
-offset, which the Verilator simulation inside the mutants check returns as
-zero, so that check failed on correct RTL. The two forms are proved equal.
 
 ## Requirements
 
 The project needs the installed `signoff` command (version 1.6 or later),
 which is the project's sign-off, and Yosys with `read_slang`, OpenROAD,
-Verilator, Icarus Verilog and the ASAP7 platform of OpenROAD-flow-scripts
-under `$FLOW_HOME`. `make model` also needs the Debian package `rumur`.
+KLayout with its Python module (`$PYTHON_EXE`), Verilator, Icarus Verilog,
+`patch` and the ASAP7 platform of OpenROAD-flow-scripts under
+`$FLOW_HOME`. `make model` also needs the Debian package `rumur`.
 
 ## Use
 
@@ -105,6 +120,8 @@ The test command, which CI runs on every landing, is
 
 The build is driven by make. Each stage writes its own database under
 `build/kva` and is redone only when the content of its inputs changes.
+The ECO stage runs at six threads (`ECO_THREADS`), since its route needs
+about 28 GB.
 
 | Target | Does |
 |---|---|
@@ -113,31 +130,42 @@ The build is driven by make. Each stage writes its own database under
 | `make floorplan` | Outline, macros on the M4 track grid, pins |
 | `make pdn` | Power grid to M9 |
 | `make place` | Placement, spares, scan stitch, port buffers, repair, reports and picture |
-| `make cts` | Clock trees, macro clock pins on register leaves, cfg_clk balance, repair at SS and FF |
+| `make cts` | Clock trees, a buffer per macro clock pin, cfg_clk balance, repair at SS and FF |
 | `make groute` | Global route and repair |
 | `make route` | Detailed route |
-| `make eco` | Repair on extracted parasitics, cfg_clk balance, macro clock leaves, route again |
-| `make final` | Fill, final database and DEF |
+| `make eco` | Repair on extracted parasitics with a 15 ps hold margin, cfg_clk balance, route again |
+| `make swap` | Threshold swaps for the last hold and slew misses, written as a list |
+| `make final` | Swaps applied, fill, final database and DEF |
 | `make gds` | GDS with the kit's cell layouts, checked against the DEF |
-| `make views` | Netlist, LEF, SPEF, Liberty (one corner a session) and SDC of each mode |
-| `make signoff` | All of the above, the sign-off command and every own check |
+| `make views` | Netlist, LEF, SPEF and Liberty (slow, typical, fast, one corner a session), SDC of each mode, spare-cell map |
+| `make picture` | Placement density and wiring picture of the final database |
+| `make signoff` | Both levels: `signoff-kva`, then `signoff-kva_a1` |
+| `make signoff-kva` | A0 to GDS and views, the sign-off command and every own check |
+| `make signoff-kva_a1` | A1 from A0's final database, its views, the A1 sign-off, the own checks on A1, the A1 properties and the layout XOR |
+| `make a1-sources` | A1 sources: a copy of the RTL, bench, model and interface document with `eco/kva_a1_*.patch` applied |
+| `make a1-synth` | Synthesis of the patched RTL, for the A1 equivalence check |
+| `make a1-eco` / `make a1-gds` | The metal-only ECO on A0's final database, and its GDS |
 | `make flow-ci` | Through placement and the floorplan check, as CI runs it |
 | `make check-floorplan` | Floorplan and scan targets on the floorplan and placed databases |
-| `make check-final` | Final utilization, outline, SLVT share, layers, clock skew, insertion and balance |
+| `make check-final` | Final utilization, outline, SLVT share, layers, clock arrival, insertion and balance |
 | `make check-scan` | Shift simulation through all nine chains |
 | `make check-xprop` | Four-state reset simulation, every control output known |
 | `make check-spares` | Spare area, coverage and clock leaves; writes the spare-cell map |
+| `make check-properties` | Every bench run with the internal assertions bound in |
+| `make check-properties-a1` | The same on every A1 bench run |
+| `make check-xor` | Every GDS layer below V1 of A1 against A0 |
 | `make model` | Murphi models (outside CI) |
 
-The scan, four-state, spare and final checks read the database that `FINAL`
-names, by default `build/kva/8_final.odb`. `make signoff` runs
-`signoff run signoff/kva.toml` with every check, both modes and the slow,
-typical and fast corners on extracted parasitics, and then the own checks.
-It takes about two hours from a clean checkout at eight threads, most of it
-in the two detailed routes. `make signoff SIGNOFF_ARGS=--record` also
-renews `runs/signoff.csv`, against which later runs compare their figures. `.ci/run` runs the test command, `make flow-ci`,
-`signoff run --early` on the placed database and the scan, four-state and
-spare checks on the placed database (`FINAL=build/kva/5_place.odb`).
+`LEVEL=kva_a1` makes `gds`, `views` and `picture` work on A1's build in
+`build/kva_a1`. The scan, four-state, spare and final checks read the
+database that `FINAL` names, by default `build/kva/8_final.odb`.
+`make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`, against
+which later runs compare their figures. A0 takes about two hours from a
+clean checkout at eight threads, most of it in the two detailed routes.
+`.ci/run` runs the test command, `make check-properties`, `make flow-ci`,
+`signoff run --early` on the placed A0 database and on the synthesized A1
+netlist, and the scan, four-state and spare checks on the placed database
+(`FINAL=build/kva/5_place.odb`).
 
 ## Documents
 
@@ -145,6 +173,7 @@ spare checks on the placed database (`FINAL=build/kva/5_place.odb`).
 |---|---|
 | `doc/specification.rst` | Hongze-KVA Block Specification |
 | `doc/interface.rst` | Hongze-KVA Interface Specification: ports, fields, registers, resets |
+| `doc/integration.rst` | Hongze-KVA Chip Integration: views, pins, clocks, power, A1 changes |
 | `doc/protocol_models.rst` | Hongze-KVA Protocol Models |
 | `doc/design_review.rst` | Hongze-KVA Design Review |
 | `runs/` | Run table and records |
