@@ -33,13 +33,15 @@ flow files of commit ce23edd, which are the same up to the route (see the
 run record).
 
 Revision A1 (`kva_a1`) is **not signed off**. It was built by the
-metal-only ECO on r13's final A0 database and its sign-off gives SIGNOFF
-FAIL or OPEN on the items in `signoff/pending`: the ECO changes 64 V1 vias
+metal-only ECO on r13's final A0 database, and its sign-off gives SIGNOFF
+OPEN (recorded in `runs/signoff.csv`), open only on the items in
+`signoff/pending`: the ECO changes 64 V1 vias
 on spare pins, whose M1 enclosures give 165 differences on M1 in the layout
 XOR, and 12 corner spacings between new and held wires on M2 and M3,
 4 of which the DRC deck also finds.
 Function, equivalence to the patched RTL, timing, power and IR drop pass
-on A1, and no cell is added, removed, moved or resized. Release 1.0 is not
+on A1, no cell is added, removed, moved or resized, and the final, spare,
+scan and four-state checks and the A1 properties pass on it. Release 1.0 is not
 named, since A1 is not signed off.
 
 The targets against the measured results are given in the following table.
@@ -55,8 +57,8 @@ on the kit's typical-only placeholder views and are estimates.
 | Clock-pin slew at TT | <= 60 ps | 32.6 ps | met |
 | Data slew at SS | Liberty's 320 ps | met, no pin over | met |
 | cfg_clk mean arrival against core_clk | within 30 ps | +11.1 ps at SS, +5.3 ps at FF | met |
-| Every register from its clock's mean arrival (own) | 5% of the period | core_clk 47.2 ps, cfg_clk 9.2 ps at SS | not run |
-| Global skew and insertion at SS (own, reported) | | core_clk 92.0 ps, 312.6 to 404.6 ps | not run |
+| Every register from its clock's mean arrival (own) | 5% of the period | core_clk 47.2 ps, cfg_clk 9.2 ps at SS | core_clk 47.3 ps, cfg_clk 8.5 ps at SS |
+| Global skew and insertion at SS (own, reported) | | core_clk 92.0 ps, 312.6 to 404.6 ps | core_clk 92.1 ps, 312.6 ps and up |
 | Free-list loop setup slack at SS | >= 100 ps | 315.3 ps (flow report) | A1 grant paths 149.6 ps and more |
 | Translations per cycle, conflict-free | >= 8 | 8.0 | 8.0 |
 | Allocations and releases per cycle | >= 1 each | 1.0 and 1.0 | 1.0 and 1.0 |
