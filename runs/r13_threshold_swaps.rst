@@ -183,5 +183,8 @@ the tie wiring of released spare inputs, have M1 enclosures that reach past
 the pins' M1. A route session that keeps every A0 via in place and offers
 spare outputs to the router only inside their M1 strips was written, but
 its route of the changed nets needed about 23 GB and ten minutes a router
-pass and was stopped before it ended, so it is not in the flow. These
-items stand in the pending list.
+pass and was stopped before it ended, so it is not in the flow. Tried once
+more on this run's final A0 database at eight threads, its first route
+pass left 61 corner spacings to held wires, and the second pass, with
+keep-outs at those places, still had 38 router violations after 15
+minutes and was stopped. These items stand in the pending list.
