@@ -108,6 +108,86 @@ proc logic_loads {net} {
   return $pins
 }
 
+# M1 shapes of a pin in block coordinates
+proc pin_boxes {iterm} {
+  set inst   [$iterm getInst]
+  set box    [$inst getBBox]
+  set width  [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set orient [$inst getOrient]
+  set boxes {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[$shape getTechLayer] eq "NULL" || [[$shape getTechLayer] getName] ne "M1"} {
+        continue
+      }
+      set x0 [$shape xMin]
+      set x1 [$shape xMax]
+      set y0 [$shape yMin]
+      set y1 [$shape yMax]
+      if {$orient in {MY R180}} {
+        lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+      }
+      if {$orient in {MX R180}} {
+        lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+      }
+      lappend boxes [list [expr {[$box xMin] + $x0}] [expr {[$box yMin] + $y0}] \
+                          [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}]]
+    }
+  }
+  return $boxes
+}
+
+# A pin with shapes above M1 (a scan input's M2) is reached there
+proc reached_above_m1 {iterm} {
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach shape [$mpin getGeometry] {
+      set layer [$shape getTechLayer]
+      if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > 1} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# The V1 vias that A0 landed on a pin, each as its origin and via name. A
+# via's origin is its shape less the via's own offset.
+proc pin_vias {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    return {}
+  }
+  set boxes [pin_boxes $iterm]
+  set vias  {}
+  set walk  [odb::dbWirePathItr]
+  set path  [odb::dbWirePath]
+  set step  [odb::dbWirePathShape]
+  $walk begin [$net getWire]
+  while {[$walk getNextPath $path]} {
+    while {[$walk getNextShape $step]} {
+      set shape [$step cget -shape]
+      if {![$shape isVia] || [$shape getTechVia] eq "NULL"} {
+        continue
+      }
+      set via [$shape getTechVia]
+      if {[[$via getBottomLayer] getName] ne "M1"} {
+        continue
+      }
+      set box [$via getBBox]
+      set x [expr {[$shape xMin] - [$box xMin]}]
+      set y [expr {[$shape yMin] - [$box yMin]}]
+      foreach pin $boxes {
+        lassign $pin x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 && [list $x $y [$via getName]] ni $vias} {
+          lappend vias [list $x $y [$via getName]]
+        }
+      }
+    }
+  }
+  return $vias
+}
+
 proc location {inst} {
   global dbu
   set box [$inst getBBox]
@@ -297,7 +377,19 @@ proc touch {net} {
   }
 }
 
+# Each pin that changes net keeps the V1 via that A0 gave it, so its A0 via
+# is noted before the first move
+set a0_vias [dict create]
+proc note_via {iterm} {
+  global a0_vias
+  set key [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+  if {![dict exists $a0_vias $key]} {
+    dict set a0_vias $key [pin_vias $iterm]
+  }
+}
+
 proc reconnect {iterm net} {
+  note_via $iterm
   set inst [$iterm getInst]
   set old  [$iterm getNet]
   set keep [$inst isDoNotTouch]
@@ -856,6 +948,43 @@ foreach row $table {
   puts $channel [format "%-8s %-16s %-22s %s" {*}$row]
 }
 close $channel
+
+# Every M1 pin of a changed net keeps the V1 vias that A0 gave it, and the
+# route session reaches them on M2. A spare output that A0 left open gets
+# its via from the router, inside the pin's M1.
+foreach name [dict keys $changed] {
+  foreach iterm [[$block findNet $name] getITerms] {
+    note_via $iterm
+  }
+}
+set stubs  [open $out/pin_vias.txt w]
+set access [dict create]
+set open_outputs 0
+foreach name [lsort [dict keys $changed]] {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set inst [[$iterm getInst] getName]
+    set pin  [[$iterm getMTerm] getName]
+    set vias [dict get $a0_vias [list $inst $pin]]
+    foreach via $vias {
+      puts $stubs [join [list $inst $pin {*}$via] "\t"]
+    }
+    if {[llength $vias] || ![llength [pin_boxes $iterm]] || [reached_above_m1 $iterm]} {
+      continue
+    }
+    if {![regexp {^spare_[0-9]+_[0-9]+$} $inst] || ![$iterm isOutputSignal]} {
+      error "eco_a1: $inst/$pin has M1 and no V1 via in A0"
+    }
+    dict set access "[[[$iterm getInst] getMaster] getName]\t$pin" 1
+    incr open_outputs
+  }
+}
+close $stubs
+set channel [open $out/pin_access.txt w]
+foreach key [lsort [dict keys $access]] {
+  puts $channel $key
+}
+close $channel
+puts "eco_a1: $open_outputs open spare outputs reached inside their M1"
 
 # The changed nets lose their wires, and the route session connects them
 # again with every other wire held

@@ -60,6 +60,7 @@ set ::clock_tree_built 1
 read_sdc flow/constraints/kva_func.sdc
 set_thread_count 4
 
+set_cut_resistance
 define_process_corner -ext_model_index 0 routed
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/8_final.spef

@@ -7,8 +7,9 @@
 Usage: eco_a1_splice.py ECO_FOLDER
        eco_a1_splice.py --compare A0_DEF FINAL_DEF CHANGED_NETS
 
-The first form takes each changed net's entry from routed.def into
-patched.def and writes spliced.def. The second checks that a final DEF
+The first form takes each changed net's wiring from routed.def into
+patched.def, with the A0 V1 via of every pin that the route session
+reached on M2 (stubs.txt), and writes spliced.def. The second checks that a final DEF
 holds A0's components, pins and supplies, and the same connections and
 wiring on every net but the changed ones.
 """
@@ -56,8 +57,19 @@ def read_changed(path):
         return [line.strip() for line in handle if line.strip()]
 
 
+def read_stubs(path):
+    stubs = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.strip():
+                net, x, y, via = line.rstrip("\n").split("\t")
+                stubs.setdefault(net, []).append(f"( {x} {y} ) {via}")
+    return stubs
+
+
 def splice(folder):
     changed = read_changed(os.path.join(folder, "changed_nets.txt"))
+    stubs = read_stubs(os.path.join(folder, "stubs.txt"))
     lines, found = sections(os.path.join(folder, "patched.def"))
     _, routed = sections(os.path.join(folder, "routed.def"))
     start, end, entries, order = found["NETS"]
@@ -70,14 +82,26 @@ def splice(folder):
             problems.append(f"{name} missing from routed.def")
             continue
         text = "".join(entry)
-        connections = len(re.findall(r"\( (?!\d|-|\*)\S+ \S+ \)", text.split("+")[0]))
-        if connections > 1 and "ROUTED" not in text:
+        connections = len(re.findall(r"\( \S+ \S+ \)", "".join(entries[name]).split("+")[0]))
+        wiring = text.find("+ ROUTED")
+        if connections > 1 and wiring < 0:
             problems.append(f"{name} has no wiring")
         if M1_WIRE.search(text):
             problems.append(f"{name} has wiring on M1")
-        if entries[name][0].split("+")[0] != entry[0].split("+")[0]:
-            problems.append(f"{name} has other pins in routed.def")
-        entries[name] = entry
+        if name not in stubs and re.search(r"\( PIN eco_a1_stub_", text):
+            problems.append(f"{name} reaches a block pin with no A0 via")
+
+        # The patched entry's pins, the routed wiring and the A0 vias
+        head = "".join(entries[name]).rstrip()
+        if not head.endswith(";"):
+            problems.append(f"{name} has no end in patched.def")
+            continue
+        routing = text[wiring:].rstrip().rstrip(";").rstrip().split("\n") if wiring >= 0 else []
+        routing = [line.strip() for line in routing]
+        for via in stubs.get(name, []):
+            routing.append(("NEW M1 " if routing else "+ ROUTED M1 ") + via)
+        body = head[:-1].rstrip()
+        entries[name] = [body + "\n"] + [f"      {line}\n" for line in routing] + ["      ;\n"]
     if problems:
         raise SystemExit("eco_a1_splice: " + "; ".join(problems))
 
