@@ -428,7 +428,7 @@ A1_LOGS     := $(A1_BUILD)/logs
 A1_PATCHES  := $(sort $(wildcard eco/kva_a1_*.patch))
 A1_COPIED   := $(sort $(shell find rtl tb model -type f)) doc/interface.rst $(DESIGN)
 A1_DESIGN   := $(A1_BUILD)/design.json
-A1_ECO      := flow/eco_a1.tcl flow/eco_a1_route.tcl flow/eco_a1_splice.py flow/eco_a1_final.tcl
+A1_ECO      := flow/eco_a1.tcl flow/eco_a1_vias.tcl flow/eco_a1_route.tcl flow/eco_a1_corners.py flow/eco_a1_splice.py flow/eco_a1_final.tcl
 
 A1_HASH = @mkdir -p $(A1_LOGS) $(A1_BUILD)/reports && \
   { sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1; echo $(KEY_EXTRA); } | sha256sum > $@.new && \
@@ -467,19 +467,23 @@ $(A1_BUILD)/1_synth.v: $(A1_BUILD)/1_synth.key
 
 # ECO in four steps: the netlist edit on A0's database, the route of the
 # changed nets in a scratch session with every other wire held, the splice
-# of their wiring into the patched DEF, and the final database from it. A
-# route that breaks a corner spacing to a held wire is run again with a
-# keep-out there, at most four times.
+# of their wiring into the patched DEF, and the final database from it. The
+# router does not see corner spacing to held wires, so each route is
+# checked for it, and the next pass reroutes the held nets that break it
+# with the changed ones (or keeps out of the corners of wires that must
+# stay), at most six passes.
 $(A1_BUILD)/8_final.odb: $(A1_BUILD)/8_final.key
 	@rm -rf $(A1_BUILD)/eco && mkdir -p $(A1_BUILD)/eco
 	A1_BUILD=$(A1_BUILD) A1_BASE=$(A1_BASE) A1_SPEF=$(A1_SPEF) $(RUN_OR) flow/eco_a1.tcl > $(A1_LOGS)/8_eco_edit.log 2>&1 || \
 	  { tail -20 $(A1_LOGS)/8_eco_edit.log; exit 1; }
-	@for pass in 1 2 3 4; do \
+	@for pass in 1 2 3 4 5 6; do \
 	  A1_BUILD=$(A1_BUILD) $(RUN_OR) flow/eco_a1_route.tcl > $(A1_LOGS)/8_eco_route_$$pass.log 2>&1 || \
 	    { tail -20 $(A1_LOGS)/8_eco_route_$$pass.log; exit 1; }; \
-	  grep -h '^eco_a1_route: .* corner spacing violations' $(A1_LOGS)/8_eco_route_$$pass.log; \
+	  $(PYTHON_EXE) flow/eco_a1_corners.py $(A1_BUILD)/eco > $(A1_LOGS)/8_eco_corners_$$pass.log 2>&1 || \
+	    { tail -20 $(A1_LOGS)/8_eco_corners_$$pass.log; exit 1; }; \
+	  echo "pass $$pass: $$(tail -1 $(A1_LOGS)/8_eco_corners_$$pass.log)"; \
 	  [ -s $(A1_BUILD)/eco/corner_violations.txt ] || exit 0; \
-	done; echo "eco_a1_route: corner spacing to held wires left after 4 passes"; exit 1
+	done; echo "eco_a1_route: corner spacing left after 6 passes"; exit 1
 	$(PYTHON) flow/eco_a1_splice.py $(A1_BUILD)/eco > $(A1_LOGS)/8_eco_splice.log 2>&1 || \
 	  { tail -20 $(A1_LOGS)/8_eco_splice.log; exit 1; }
 	A1_BUILD=$(A1_BUILD) A1_BASE_DEF=$(A1_BASE_DEF) PYTHON=$(PYTHON) $(RUN_OR) flow/eco_a1_final.tcl > $(A1_LOGS)/8_eco_final.log 2>&1 || \

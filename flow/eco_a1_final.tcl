@@ -38,7 +38,7 @@ write_def $build/8_final.def
 # ============================================================================
 set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
 set status [catch {exec $python flow/eco_a1_splice.py --compare $::env(A1_BASE_DEF) $build/8_final.def \
-  $out/changed_nets.txt} compared]
+  $out/routed_nets.txt} compared]
 foreach line [split $compared "\n"] {
   puts "eco_a1: $line"
 }

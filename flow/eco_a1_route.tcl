@@ -93,6 +93,41 @@ foreach name [split [string trim [read $channel]] "\n"] {
 }
 close $channel
 
+# A0 vias of the changed nets' pins, noted by the edit
+set channel [open $out/pin_vias.txt]
+set via_lines [split [string trim [read $channel]] "\n"]
+close $channel
+
+# ============================================================================
+# Held nets rerouted
+# ============================================================================
+# A held net that an earlier pass found too close to a corner of a new wire
+# is routed again with the changed nets, so that the router sees both. Its
+# pins keep their A0 vias in the same way.
+source flow/eco_a1_vias.tcl
+set extra 0
+if {[file exists $out/extra_nets.txt]} {
+  set channel [open $out/extra_nets.txt]
+  foreach name [lsort -unique [split [string trim [read $channel]] "\n"]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $changed $name]} {
+      error "eco_a1_route: $name cannot be rerouted"
+    }
+    foreach iterm [$net getITerms] {
+      foreach via [pin_vias $iterm] {
+        lappend via_lines [join [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] {*}$via] "\t"]
+      }
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set changed $name 1
+    incr extra
+  }
+  close $channel
+}
+puts "eco_a1_route: $extra held nets rerouted for corner spacing"
+
 # ============================================================================
 # Held wires
 # ============================================================================
@@ -144,8 +179,7 @@ puts "eco_a1_route: $held nets held as $shapes special shapes, [dict size $chang
 set m2      [[$block getTech] findLayer M2]
 set bterms  [dict create]
 set stubs   [open $out/stubs.txt w]
-set channel [open $out/pin_vias.txt]
-foreach line [split [string trim [read $channel]] "\n"] {
+foreach line $via_lines {
   if {$line eq ""} {
     continue
   }
@@ -171,18 +205,15 @@ foreach line [split [string trim [read $channel]] "\n"] {
   $bpin setPlacementStatus FIRM
   puts $stubs [join [list [[$bterm getNet] getName] $x $y $via_name] "\t"]
 }
-close $channel
 close $stubs
 puts "eco_a1_route: [dict size $bterms] pins reached on their A0 vias"
 
 # ============================================================================
 # Corner keep-outs
 # ============================================================================
-# The router does not see the convex corners of held wires, so a route
-# that breaks a corner spacing to one is run again with a keep-out in that
-# corner. The keep-outs found by earlier runs are read here.
-# Corner spacing of M2 and M3 in the kit's LEF, 0.020 um
-set corner_limit [dict create M2 [expr {round(0.020 * $dbu)}] M3 [expr {round(0.020 * $dbu)}]]
+# The router does not see the convex corners of held wires. A corner of a
+# wire that may not be rerouted, which an earlier pass found too close to a
+# new wire, gets a keep-out, read here.
 set keepouts $out/corner_keepouts.txt
 if {[file exists $keepouts]} {
   set channel [open $keepouts]
@@ -204,7 +235,14 @@ if {[file exists $keepouts]} {
 set_thread_count 4
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 global_route -allow_congestion -congestion_report_file $reports/eco_a1_congestion.rpt
-detailed_route -output_drc $reports/eco_a1_drc.rpt -verbose 1
+detailed_route -output_drc $reports/eco_a1_drc.rpt -droute_end_iter 12 -verbose 1
+
+set channel [open $reports/eco_a1_drc.rpt]
+set markers [regexp -all {violation type} [read $channel]]
+close $channel
+if {$markers} {
+  error "eco_a1_route: the router left $markers violations in $reports/eco_a1_drc.rpt"
+}
 
 set open {}
 dict for {name flag} $changed {
@@ -219,104 +257,119 @@ if {[llength $open]} {
 
 write_def $out/routed.def
 
+set channel [open $out/routed_nets.txt w]
+foreach name [lsort [dict keys $changed]] {
+  puts $channel $name
+}
+close $channel
+
 # ============================================================================
-# Corner spacing to held wires
+# Shapes for the corner check
 # ============================================================================
-# Boxes on the checked layers of a via at a point
-proc via_boxes {via x y} {
-  global corner_limit
-  set boxes {}
+# The route set's wires (R) and A0 vias (S) on M2 and M3, and every held
+# shape within a micron of them. Supplies, clocks and nets near their timing
+# limits keep their wires, and any other held net may be rerouted.
+set checked [dict create M2 1 M3 1]
+set critical [dict create]
+set channel [open $out/critical_nets.txt]
+foreach name [split [string trim [read $channel]] "\n"] {
+  dict set critical $name 1
+}
+close $channel
+
+proc held_kind {net} {
+  global critical
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [dict exists $critical [$net getName]]} {
+    return F
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return F
+    }
+  }
+  return H
+}
+
+proc via_items {via x y} {
+  global checked
+  set items {}
   foreach box [$via getBoxes] {
     set layer [$box getTechLayer]
-    if {$layer ne "NULL" && [dict exists $corner_limit [$layer getName]]} {
-      lappend boxes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+    if {$layer ne "NULL" && [dict exists $checked [$layer getName]]} {
+      lappend items [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
                                            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
     }
   }
-  return $boxes
+  return $items
 }
 
-# New shapes, bucketed by micron
-set new {}
+set lines   {}
+set buckets [dict create]
+proc note_shape {name kind item} {
+  global lines buckets dbu
+  lassign $item layer x0 y0 x1 y1
+  lappend lines "$name $kind $layer $x0 $y0 $x1 $y1"
+  if {$kind in {R S}} {
+    for {set bx [expr {$x0 / $dbu - 1}]} {$bx <= $x1 / $dbu + 1} {incr bx} {
+      for {set by [expr {$y0 / $dbu - 1}]} {$by <= $y1 / $dbu + 1} {incr by} {
+        dict set buckets "$layer $bx $by" 1
+      }
+    }
+  }
+}
+
 dict for {name flag} $changed {
   set net  [$block findNet $name]
   set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  $walk begin $wire
-  while {[$walk getNextPath $path]} {
-    while {[$walk getNextShape $step]} {
-      set shape [$step cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
+  if {$wire ne "NULL"} {
+    $walk begin $wire
+    while {[$walk getNextPath $path]} {
+      while {[$walk getNextShape $step]} {
+        set shape [$step cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set box [$via getBBox]
+          foreach item [via_items $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}]] {
+            note_shape $name R $item
+          }
+        } elseif {[dict exists $checked [[$shape getTechLayer] getName]]} {
+          note_shape $name R [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         }
-        set box [$via getBBox]
-        foreach item [via_boxes $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}]] {
-          lappend new [list $name {*}$item]
-        }
-      } elseif {[dict exists $corner_limit [[$shape getTechLayer] getName]]} {
-        lappend new [list $name [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       }
     }
   }
-}
-set buckets [dict create]
-foreach item $new {
-  lassign $item name layer x0 y0 x1 y1
-  set limit [dict get $corner_limit $layer]
-  for {set bx [expr {($x0 - $limit) / $dbu}]} {$bx <= ($x1 + $limit) / $dbu} {incr bx} {
-    for {set by [expr {($y0 - $limit) / $dbu}]} {$by <= ($y1 + $limit) / $dbu} {incr by} {
-      dict lappend buckets "$layer $bx $by" $item
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[dict exists $checked [[$box getTechLayer] getName]]} {
+          note_shape $name S [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
     }
   }
 }
 
-# Held shapes and the A0 vias' M2 against them. Two boxes whose
-# projections do not overlap meet corner to corner, and closer than the
-# limit is a violation. The keep-out fills the quarter disc of the limit's
-# radius outside the held corner, as a staircase of boxes.
-set violations {}
-set corners [dict create]
-proc check_corners {owner item} {
-  global buckets corner_limit violations corners dbu
+proc near {item} {
+  global buckets dbu
   lassign $item layer x0 y0 x1 y1
-  set limit [dict get $corner_limit $layer]
-  set seen {}
   for {set bx [expr {$x0 / $dbu}]} {$bx <= $x1 / $dbu} {incr bx} {
     for {set by [expr {$y0 / $dbu}]} {$by <= $y1 / $dbu} {incr by} {
-      if {![dict exists $buckets "$layer $bx $by"]} {
-        continue
-      }
-      foreach other [dict get $buckets "$layer $bx $by"] {
-        lassign $other name - a0 b0 a1 b1
-        if {$name eq $owner || $other in $seen} {
-          continue
-        }
-        lappend seen $other
-        set dx [expr {max($a0 - $x1, $x0 - $a1)}]
-        set dy [expr {max($b0 - $y1, $y0 - $b1)}]
-        if {$dx < 0 || $dy < 0 || $dx * $dx + $dy * $dy >= $limit * $limit} {
-          continue
-        }
-        set cx [expr {$a0 >= $x1 ? $x1 : $x0}]
-        set cy [expr {$b0 >= $y1 ? $y1 : $y0}]
-        set sx [expr {$a0 >= $x1 ? 1 : -1}]
-        set sy [expr {$b0 >= $y1 ? 1 : -1}]
-        lappend violations [format "%s %s and %s at %.3f %.3f um" $layer $owner $name \
-          [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
-        dict set corners "$layer $cx $cy $sx $sy" 1
+      if {[dict exists $buckets "$layer $bx $by"]} {
+        return 1
       }
     }
   }
+  return 0
 }
 
 foreach net [$block getNets] {
   if {![$net isSpecial] || [dict exists $changed [$net getName]]} {
     continue
   }
+  set kind [held_kind $net]
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
       if {[$sbox isVia]} {
@@ -325,46 +378,21 @@ foreach net [$block getNets] {
           set via [$sbox getBlockVia]
         }
         set box   [$via getBBox]
-        set items [via_boxes $via [expr {[$sbox xMin] - [$box xMin]}] [expr {[$sbox yMin] - [$box yMin]}]]
-      } elseif {[dict exists $corner_limit [[$sbox getTechLayer] getName]]} {
+        set items [via_items $via [expr {[$sbox xMin] - [$box xMin]}] [expr {[$sbox yMin] - [$box yMin]}]]
+      } elseif {[dict exists $checked [[$sbox getTechLayer] getName]]} {
         set items [list [list [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]]
       } else {
         continue
       }
       foreach item $items {
-        check_corners [$net getName] $item
+        if {[near $item]} {
+          note_shape [$net getName] $kind $item
+        }
       }
     }
   }
 }
-dict for {key bterm} $bterms {
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      check_corners [[$bterm getNet] getName] [list M2 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-}
-foreach line $violations {
-  puts "eco_a1_route: corner spacing $line"
-}
-
-# A staircase under the arc of radius 20 (units of the limit)
-set stairs {{20 9} {18 13} {16 15} {15 16} {13 18} {9 20}}
-set channel [open $keepouts a]
-dict for {key flag} $corners {
-  lassign $key layer cx cy sx sy
-  set limit [dict get $corner_limit $layer]
-  foreach stair $stairs {
-    lassign $stair ax ay
-    set ex [expr {$cx + $sx * $ax * $limit / 20}]
-    set ey [expr {$cy + $sy * $ay * $limit / 20}]
-    puts $channel [list $layer [expr {min($cx, $ex)}] [expr {min($cy, $ey)}] [expr {max($cx, $ex)}] [expr {max($cy, $ey)}]]
-  }
-}
+set channel [open $out/corner_shapes.txt w]
+puts $channel [join $lines "\n"]
 close $channel
-puts "eco_a1_route: [llength $violations] corner spacing violations to held wires"
-set channel [open $out/corner_violations.txt w]
-foreach line $violations {
-  puts $channel $line
-}
-close $channel
+puts "eco_a1_route: [llength $lines] shapes written for the corner check"

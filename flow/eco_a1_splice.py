@@ -7,9 +7,10 @@
 Usage: eco_a1_splice.py ECO_FOLDER
        eco_a1_splice.py --compare A0_DEF FINAL_DEF CHANGED_NETS
 
-The first form takes each changed net's wiring from routed.def into
-patched.def, with the A0 V1 via of every pin that the route session
-reached on M2 (stubs.txt), and writes spliced.def. The second checks that a final DEF
+The first form takes the wiring of each net of the route set from
+routed.def into patched.def, with the A0 V1 via of every pin that the
+route session reached on M2 (stubs.txt) and the line-end patches of the
+corner check (patches.txt), and writes spliced.def. The second checks that a final DEF
 holds A0's components, pins and supplies, and the same connections and
 wiring on every net but the changed ones.
 """
@@ -67,9 +68,25 @@ def read_stubs(path):
     return stubs
 
 
+def read_patches(path):
+    patches = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.strip():
+                net, layer, x0, y0, x1, y1 = line.split()
+                width = int(x1) - int(x0)
+                height = int(y1) - int(y0)
+                patches.setdefault(net, []).append(f"NEW {layer} ( {x0} {y0} ) RECT ( 0 0 {width} {height} )")
+    return patches
+
+
 def splice(folder):
-    changed = read_changed(os.path.join(folder, "changed_nets.txt"))
+    changed = read_changed(os.path.join(folder, "routed_nets.txt"))
     stubs = read_stubs(os.path.join(folder, "stubs.txt"))
+    patches = read_patches(os.path.join(folder, "patches.txt"))
+    unknown = set(patches) - set(changed)
+    if unknown:
+        raise SystemExit(f"eco_a1_splice: patches on nets outside the route set: {sorted(unknown)}")
     lines, found = sections(os.path.join(folder, "patched.def"))
     _, routed = sections(os.path.join(folder, "routed.def"))
     start, end, entries, order = found["NETS"]
@@ -91,15 +108,24 @@ def splice(folder):
         if name not in stubs and re.search(r"\( PIN eco_a1_stub_", text):
             problems.append(f"{name} reaches a block pin with no A0 via")
 
-        # The patched entry's pins, the routed wiring and the A0 vias
+        # The patched entry's pins, the routed wiring and the A0 vias. A held
+        # net rerouted for corner spacing loses its A0 wiring here.
         head = "".join(entries[name]).rstrip()
         if not head.endswith(";"):
             problems.append(f"{name} has no end in patched.def")
             continue
+        held = head.find("+ ROUTED")
+        if held >= 0:
+            if re.search(r"\+ (?!ROUTED|NEW)[A-Z]", head[held:].replace("+ ROUTED", "")):
+                problems.append(f"{name} has properties after its wiring in patched.def")
+                continue
+            head = head[:held].rstrip() + " ;"
         routing = text[wiring:].rstrip().rstrip(";").rstrip().split("\n") if wiring >= 0 else []
         routing = [line.strip() for line in routing]
         for via in stubs.get(name, []):
             routing.append(("NEW M1 " if routing else "+ ROUTED M1 ") + via)
+        for patch in patches.get(name, []):
+            routing.append(patch if routing else patch.replace("NEW", "+ ROUTED", 1))
         body = head[:-1].rstrip()
         entries[name] = [body + "\n"] + [f"      {line}\n" for line in routing] + ["      ;\n"]
     if problems:
