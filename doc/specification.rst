@@ -1084,6 +1084,33 @@ that the build applies to a copy, the result is proved equivalent to the
 patched RTL and signed off with the same limits, and a layout XOR of every
 layer below V1 against A0's GDS must show no difference.
 
+The ECO finds every object by query: registers by their synthesized names,
+the nets of the edit by the Liberty functions of their cones, and spares
+by their cluster names and tied inputs. Each gate of a change takes the
+nearest free spare of its kind. No cell is added, moved or resized, and a
+spare flop is used only on a clock leaf that reaches its port through
+buffers and inverters alone, so it stays on its chain.
+
+Every pin that changes net keeps the V1 via that A0 gave it. The nets of
+the change lose their wires and are routed in a separate session from the
+patched DEF, in which every other net is held as fixed wiring and each kept
+via is a pin on its M2 enclosure, so the new wiring starts on M2. The only
+new V1 vias are on the outputs of spare gates that A0 left open. The
+session sees those pins' M1 strips shortened by half a via enclosure at
+each end, so that each new via and its M1 enclosure lie inside the pin's
+M1.
+
+The router does not see corner spacing (20 nm on M2 and M3) to held
+wires, so the session's result is checked for it on merged shapes. A new
+line end that stops short of a held line end on the next track is
+extended past it by a patch that keeps the spacing, end-of-line and
+keep-out rules. Any other case reroutes the held net with the changed ones
+in a further pass, except supplies, clocks and nets on paths within 25 ps
+of setup or 12 ps of hold, whose corners the new wires keep out of. The
+routed nets, their A0 vias and the patches are spliced into the patched
+DEF, and the final DEF must hold A0's components, pins, supplies and every
+other net unchanged.
+
 Verification
 ============
 

@@ -28,12 +28,13 @@ import sys
 
 import klayout.db as kdb
 
-SPACING = 20      # CORNERSPACING CONVEXCORNER of M2 and M3
+# CORNERSPACING CONVEXCORNER of M2 and M3. The corner's square counts, its
+# edges included, as the sign-off route check reads the rule.
+SPACING = 20
 MIN_SPACE = 18    # SPACING of M2 and M3
 END_TO_END = 31   # ENDTOEND of the end-of-line spacing
 KEEPOUT = (12.5, 31)  # EOLKEEPOUT sideways and forward extension, corners only
 OVERLAP = 4       # how far an extended end passes the held end
-STAIRS = ((20, 9), (18, 13), (16, 15), (15, 16), (13, 18), (9, 20))
 VERTICAL = {"M2": False, "M3": True}
 
 
@@ -145,7 +146,7 @@ def violations(layout):
                         dy = oy - y
                         if dx * sx <= 0 or dy * sy <= 0 or osx != -sx or osy != -sy:
                             continue
-                        if dx * dx + dy * dy >= SPACING * SPACING:
+                        if abs(dx) > SPACING or abs(dy) > SPACING:
                             continue
                         first, second = sorted([(net, kind, corner), (other, other_kind, other_corner)])
                         found[(layer, first[0], first[2][:2], second[0], second[2][:2])] = \
@@ -169,7 +170,7 @@ def extension(layout, layer, net, corner, other_corner):
         across, gap = abs(ox - x), abs(oy - y)
     else:
         across, gap = abs(oy - y), abs(ox - x)
-    if across < MIN_SPACE or gap >= SPACING:
+    if across < MIN_SPACE or gap > SPACING:
         return None
     reach = gap + OVERLAP
     if vertical:
@@ -248,10 +249,9 @@ def main():
             lines[-1] += ", both corners stay"
             continue
         ox, oy, osx, osy = (stays[0] if stays else second)[2][:4]
-        for ax, ay in STAIRS:
-            ex = ox + osx * ax * SPACING // 20
-            ey = oy + osy * ay * SPACING // 20
-            keepouts.append(f"{layer} {min(ox, ex)} {min(oy, ey)} {max(ox, ex)} {max(oy, ey)}")
+        ex = ox + osx * (SPACING + 1)
+        ey = oy + osy * (SPACING + 1)
+        keepouts.append(f"{layer} {min(ox, ex)} {min(oy, ey)} {max(ox, ex)} {max(oy, ey)}")
 
     with open(os.path.join(folder, "patches.txt"), "w") as handle:
         handle.writelines(" ".join(map(str, patch)) + "\n" for patch in patches)
@@ -266,7 +266,7 @@ def main():
     for line in lines:
         print("eco_a1_corners:", line)
     print(f"eco_a1_corners: {first_count} corner spacing violations, {len(patches)} mended by line-end patches, "
-          f"{len(lines)} left: {len(extra)} held nets to reroute, {len(keepouts) // len(STAIRS)} keep-outs, "
+          f"{len(lines)} left: {len(extra)} held nets to reroute, {len(keepouts)} keep-outs, "
           f"{unmendable} with both corners held")
     if unmendable:
         sys.exit(1)
