@@ -146,7 +146,7 @@ about 28 GB.
 | `make signoff-kva_a1` | A1 from A0's final database, its views, the A1 sign-off, the own checks on A1, the A1 properties and the layout XOR |
 | `make a1-sources` | A1 sources: a copy of the RTL, bench, model and interface document with `eco/kva_a1_*.patch` applied |
 | `make a1-synth` | Synthesis of the patched RTL, for the A1 equivalence check |
-| `make a1-eco` / `make a1-gds` | The metal-only ECO on A0's final database, and its GDS |
+| `make a1-eco` / `make a1-gds` | The metal-only ECO on A0's final database (edit from the spares, route of the changed nets with every other wire held, corner-spacing check and mend, splice), and its GDS |
 | `make flow-ci` | Through placement and the floorplan check, as CI runs it |
 | `make check-floorplan` | Floorplan and scan targets on the floorplan and placed databases |
 | `make check-final` | Final utilization, outline, SLVT share, layers, clock arrival, insertion and balance |
