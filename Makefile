@@ -358,7 +358,7 @@ $(addsuffix .key,$(SDC_VIEWS)): $(VIEWS)/$(LEVEL)_%.sdc.key: $(VIEWS)/$(LEVEL)_s
 
 # The macro list is anchored, so that any other cell without a layout fails
 # the merge
-$(LEVEL_BUILD)/8_final.gds: $(LEVEL_BUILD)/8_final.gds.key
+define STREAM_GDS
 	$(LEVEL_ENV) $(RUN_OR) flow/gds.tcl > $(LEVEL_LOGS)/8_gds.log 2>&1 || { tail -20 $(LEVEL_LOGS)/8_gds.log; exit 1; }
 	GDS_ALLOW_EMPTY='^($(GDS_EMPTY))$$' timeout 3600 $(KLAYOUT) -zz -rd design_name=kva \
 	  -rd in_def=$(LEVEL_BUILD)/gds/kva.def -rd in_files='$(CELL_GDS)' -rd seal_file= -rd layer_map= \
@@ -366,7 +366,17 @@ $(LEVEL_BUILD)/8_final.gds: $(LEVEL_BUILD)/8_final.gds.key
 	  -r $(STREAM) >> $(LEVEL_LOGS)/8_gds.log 2>&1 || { tail -20 $(LEVEL_LOGS)/8_gds.log; exit 1; }
 	$(PYTHON_EXE) flow/gds.py $(LEVEL_BUILD)/gds/kva.gds $(LEVEL_BUILD)/gds/kva.def '$(GDS_EMPTY)' > $(LEVEL_BUILD)/reports/gds_check.txt 2>&1 || \
 	  { cat $(LEVEL_BUILD)/reports/gds_check.txt; exit 1; }
-	mv $(LEVEL_BUILD)/gds/kva.gds $@
+	mv $(LEVEL_BUILD)/gds/kva.gds $(LEVEL_BUILD)/8_final.gds
+endef
+
+$(LEVEL_BUILD)/8_final.gds: $(LEVEL_BUILD)/8_final.gds.key
+	$(STREAM_GDS)
+
+# The GDS of the final database as it stands, with no stage rebuilt, for a
+# planted fault in a copy of the project that lacks the stage keys
+.PHONY: gds-as-is
+gds-as-is: | $(VIEWS)
+	$(STREAM_GDS)
 
 # One session a view, and a timing view one corner a session
 $(VIEWS)/$(LEVEL).v: $(VIEWS)/$(LEVEL).v.key

@@ -20,4 +20,4 @@ $inst setLocation [expr {$x + $step}] $y
 puts "fault: [$inst getName] ([$master getName]) moved [expr {$step / double([$block getDbUnitsPerMicron])}] um east"
 write_db $path
 
-exec make --no-print-directory gds LEVEL=kva_a1 >@ stdout 2>@ stderr
+exec make --no-print-directory gds-as-is LEVEL=kva_a1 >@ stdout 2>@ stderr
