@@ -85,7 +85,7 @@ The results before and after are given in the following table.
      - 65
    * - Sign-off verdict
      - OPEN (frozen, routing, drc, faults)
-     - 30 passed, faults failed (see below)
+     - PASS, 30 passed
 
 Every sign-off check but the planted faults passed on r14's A1. The fault
 ``a1_cell_moved`` moves one cell of the A1 database in a copy of the
@@ -94,3 +94,25 @@ built files over 1 MB, so make found the stage keys missing and started to
 rebuild A0 from synthesis. That run was stopped at its clock tree step,
 and the fault now streams through ``make gds-as-is``, which builds nothing
 else.
+
+A1 was then built by ``make signoff-kva_a1`` at commit aaafa78 in the build
+folder of run r13, which rebuilt the A1 synthesis, ECO, GDS and views and
+left A0 as it was. The ECO gave the same 27 patches in one pass. The
+sign-off command of that target lost its route check, whose tile process
+was ended by the kernel when memory ran out beside another build (29
+checks passed). The command was run again on the same A1 database with
+``--record``.
+
+.. code-block:: text
+
+   SIGNOFF PASS kva_a1: 30 passed; not applicable: antenna, rebuilt, levels, record
+   kva_a1 check-final: PASS
+   kva_a1 check-spares: PASS
+   kva_a1 check-scan: PASS
+   kva_a1 check-xprop: PASS
+   kva_a1 check-properties-a1: PASS
+   kva_a1 check-xor: PASS
+
+The two mutants that survive in A0 survive in A1 too, for the same
+reasons. The A1 grant's worst setup slack at SS is 133.1 ps (ECO report),
+above the 100 ps that A0 keeps for it.

@@ -13,3 +13,4 @@ r11,2026-12-23,1155db2,eco,2.3,0.0,-17.8,0,0,8680,58954,50.9,new grid to both co
 r12,2026-12-23,7b01895,hold,,,,,stopped,,,,hold round on r11's routed ECO database with an incremental route; 2.0 million router violations in the first pass and a stop on a port net; taken out
 r13,2026-12-23,cd5250d,signoff,3.5,0.0,1.8,0,0,8683,58983,50.9,clean build; threshold swaps after the ECO route (12 launching flops and 9 clock drivers) take hold from -19.0 to +1.8 ps with no wire change; make signoff-kva gives SIGNOFF PASS with every own check passing
 r13-a1,2026-12-23,cd5250d,a1 signoff,3.5,0.0,1.8,0,4,8683,58983,50.9,A1 metal-only ECO on r13's A0 (7 and 22 spares); timing and equivalence pass; 64 V1 vias change M1 (XOR 165 on M1) and 12 corner spacings, so A1 is not signed off
+r14,2026-12-23,aaafa78,a1 signoff,3.5,0.0,1.8,0,0,8683,58983,50.9,A1 on r13's A0 with every changed pin on its A0 V1 via and 27 corner spacings mended by line-end patches; XOR 0 below V1; SIGNOFF PASS at kva_a1 with every own check passing

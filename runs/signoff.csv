@@ -25,11 +25,11 @@ kva_a1,core_area_um2,43359.2
 kva_a1,die_area_um2,45196.7
 kva_a1,excepted_endpoints,16
 kva_a1,exceptions,10
-kva_a1,hold_slack_ns,0.001776
+kva_a1,hold_slack_ns,0.001775
 kva_a1,max_delays_ns,3.75
 kva_a1,period_ns,1.25
 kva_a1,power_mw,125.043
 kva_a1,setup_slack_ns,0.003479
 kva_a1,synth_cells,49497
 kva_a1,timed_endpoints,42627
-kva_a1,wire_length_um,473447
+kva_a1,wire_length_um,473465
