@@ -14,7 +14,7 @@ without a change to the chip netlist. The behaviour at the ports and the
 registers is given in the Hongze-KVA Interface Specification, and the
 internal design in the Hongze-KVA Block Specification.
 
-Figures that come from a run are those of run r13, the A0 sign-off.
+Figures that come from a run are those of run r15, the release run.
 
 Outline and layers
 ==================
@@ -260,13 +260,13 @@ which the budgets of `Port budgets`_ count.
      - TT
      - FF
    * - ``core_clk``
-     - 357.4 ps
-     - 263.5 ps
-     - 211.8 ps
+     - 358.4 ps
+     - 264.2 ps
+     - 212.3 ps
    * - ``cfg_clk``
-     - 368.5 ps
-     - 272.7 ps
-     - 217.0 ps
+     - 368.2 ps
+     - 272.5 ps
+     - 216.8 ps
 
 The Liberty views carry the same insertion inside their arcs, since they
 are written from the propagated trees.
@@ -409,7 +409,7 @@ own feed. The whole static drop budget of 3% of the supply belongs to the
 block, measured from these feed points, so the chip's drop to the bumps
 comes on top of it. The power at the workload at TT is 125.0 mW, of which
 108.1 mW is macros, and the static drop is 2.22% (15.5 mV) on VDD and
-1.60% (11.2 mV) on VSS (run r13).
+1.60% (11.2 mV) on VSS (run r15).
 
 The macro power is the specification's 2.0 mW per ``fakeram_256x64`` and
 1.2 mW per ``fakeregfile_128x64`` added to the internal power of the kit's

@@ -14,3 +14,5 @@ r12,2026-12-23,7b01895,hold,,,,,stopped,,,,hold round on r11's routed ECO databa
 r13,2026-12-23,cd5250d,signoff,3.5,0.0,1.8,0,0,8683,58983,50.9,clean build; threshold swaps after the ECO route (12 launching flops and 9 clock drivers) take hold from -19.0 to +1.8 ps with no wire change; make signoff-kva gives SIGNOFF PASS with every own check passing
 r13-a1,2026-12-23,cd5250d,a1 signoff,3.5,0.0,1.8,0,4,8683,58983,50.9,A1 metal-only ECO on r13's A0 (7 and 22 spares); timing and equivalence pass; 64 V1 vias change M1 (XOR 165 on M1) and 12 corner spacings, so A1 is not signed off
 r14,2026-12-23,aaafa78,a1 signoff,3.5,0.0,1.8,0,0,8683,58983,50.9,A1 on r13's A0 with every changed pin on its A0 V1 via and 27 corner spacings mended by line-end patches; XOR 0 below V1; SIGNOFF PASS at kva_a1 with every own check passing
+r15,2026-12-23,aaafa78,signoff,6.7,0.0,0.4,0,0,8684,58990,50.9,release run: A0 from an empty build folder in a fresh clone; SIGNOFF PASS at kva with every own check passing; --release passes
+r15-a1,2026-12-23,aaafa78,a1 signoff,6.7,0.0,0.4,0,0,8684,58990,50.9,release run: A1 on r15's A0 (7 and 22 spares; 24 corner spacings mended by patches); XOR 0 below V1; SIGNOFF PASS at kva_a1 with every own check passing

@@ -12,10 +12,10 @@ metal-only respin of the routed A0 database that refuses new-sequence
 allocations while the pool is low and saturates overflowing reference
 counts.
 
-![Routed A0 database, run r13](doc/figures/kva_final.png)
+![Routed A0 database, run r15](doc/figures/kva_final.png)
 
 The picture is drawn by `make picture` from the final A0 database of run
-r13. The left half gives the placement density, the right half the signal
+r15. The left half gives the placement density, the right half the signal
 wiring on M2 to M7. The sixteen table banks sit in two rows north of the
 lane logic, the seven register files in two columns on the east side, the
 gather, sequence and copy ports along the south edge in lane order, and the
@@ -23,30 +23,26 @@ AXI4-Lite, clock and scan pins on the north edge.
 
 ## Status
 
-Revision A0 (`kva`) is **signed off**. Run r13 gave SIGNOFF PASS at `kva`
-from `make signoff-kva` at commit cd5250d (the A0 half of `make signoff`),
-on a build folder that started empty, and every own check passed on its
-final database (`check-floorplan`, `check-final`, `check-spares`,
-`check-scan`, `check-xprop`, `check-properties`). `runs/signoff.csv` is
-recorded from that run. Its stages through detailed routing ran with the
-flow files of commit ce23edd, which are the same up to the route (see the
-run record).
+Both revisions are **signed off**. **Release 1.0 is commit aaafa78**,
+which run r15 built. Run r15 rebuilt A0 from an empty build folder in
+a fresh clone and built A1 on it with `make signoff-kva` and `make
+signoff-kva_a1`, the two halves of `make signoff`. It gave SIGNOFF PASS
+at `kva` and at `kva_a1`, every own check passed on each final database
+(`check-floorplan`, `check-final`, `check-spares`, `check-scan`,
+`check-xprop`, `check-properties`, and on A1 `check-properties-a1` and
+`check-xor`), and `signoff run signoff/NAME.toml --release` then passed at
+both levels against the figures that the run recorded in
+`runs/signoff.csv`. A0's stages through the views were built at commit
+94fd3e5, whose A0 flow files are those of aaafa78, so make rebuilt none of
+them at aaafa78 (see the run record).
 
-Revision A1 (`kva_a1`) is **signed off**. Run r14 built it with `make
-signoff-kva_a1` at commit aaafa78 (the A1 half of `make signoff`), by the
-metal-only ECO on r13's final A0 database. The sign-off command of that
-target lost its route check to a lack of memory beside another build, and
-the same command run again on the same database gave SIGNOFF PASS at
-`kva_a1`, recorded in `runs/signoff.csv`. The final, spare, scan and
-four-state checks, the A1 properties and the layout XOR passed on it. The XOR shows no difference on any of the 41
-layers below V1. Every pin that changes net keeps its A0 V1 via, and the
-only new V1 vias are the 25 on spare gate outputs that A0 left open, which
-drive the ECO's own nets. The frozen M1 item excepts those nets with its
-reason, since the requirements let V1 change.
-
-Release 1.0 is not named. It needs one `make signoff` from a clean
-checkout that rebuilds A0 and builds A1 on it, which has not yet given
-SIGNOFF PASS at both levels.
+The layout XOR of A1 against A0 shows no difference on any of the 41
+layers below V1. Every pin that changes net in A1 keeps its A0 V1 via,
+and the only new V1 vias are the 25 on spare gate outputs that A0 left
+open, which drive the ECO's own nets. The frozen M1 item of A1's sign-off
+excepts those nets with its reason, since the requirements let V1 change.
+Runs r13 (A0) and r14 (A1 on r13's A0) signed off each level before the
+release run.
 
 The targets against the measured results are given in the following table.
 Sign-off figures are on extracted parasitics at the SS, TT and FF corners,
@@ -55,20 +51,20 @@ on the kit's typical-only placeholder views and are estimates.
 
 | Target | Limit | A0 (`kva`) | A1 (`kva_a1`) |
 |---|---|---|---|
-| Setup WNS at SS, func / shift | >= 0 | +3.5 ps / +1,236.8 ps | +3.5 ps |
-| Hold WNS at SS, TT and FF | >= 0 | +1.8 ps (FF) | +1.8 ps (FF) |
-| Port registers from the mean arrival | 5% of the period | 46.3 ps | met (`clocks` passes) |
-| Clock-pin slew at TT | <= 60 ps | 32.6 ps | met |
+| Setup WNS at SS, func / shift | >= 0 | +6.7 ps / +1,236.9 ps | +6.7 ps |
+| Hold WNS at SS, TT and FF | >= 0 | +0.4 ps (FF) | +0.4 ps (FF) |
+| Port registers from the mean arrival | 5% of the period | 47.2 ps | met (`clocks` passes) |
+| Clock-pin slew at TT | <= 60 ps | 33.2 ps | met |
 | Data slew at SS | Liberty's 320 ps | met, no pin over | met |
-| cfg_clk mean arrival against core_clk | within 30 ps | +11.1 ps at SS, +5.3 ps at FF | met |
-| Every register from its clock's mean arrival (own) | 5% of the period | core_clk 47.2 ps, cfg_clk 9.2 ps at SS | core_clk 47.3 ps, cfg_clk 8.5 ps at SS |
-| Global skew and insertion at SS (own, reported) | | core_clk 92.0 ps, 312.6 to 404.6 ps | core_clk 92.1 ps, 312.6 ps and up |
-| Free-list loop setup slack at SS | >= 100 ps | 315.3 ps (flow report) | A1 grant paths 133.1 ps and more |
+| cfg_clk mean arrival against core_clk | within 30 ps | +9.8 ps at SS, +4.5 ps at FF | met |
+| Every register from its clock's mean arrival (own) | 5% of the period | core_clk 47.9 ps, cfg_clk 9.0 ps at SS | core_clk 48.0 ps, cfg_clk 8.7 ps at SS |
+| Global skew and insertion at SS (own, reported) | | core_clk 93.6 ps, 312.7 to 406.3 ps | core_clk 93.6 ps, 312.7 to 406.4 ps |
+| Free-list loop setup slack at SS | >= 100 ps | 315.7 ps (flow report) | A1 grant paths 129.5 ps and more |
 | Translations per cycle, conflict-free | >= 8 | 8.0 | 8.0 |
 | Allocations and releases per cycle | >= 1 each | 1.0 and 1.0 | 1.0 and 1.0 |
 | Translation latency without conflicts | <= 7 cycles | 6 | 6 |
 | Instances, synthesized | about 48,000 | 48,898 | 49,497 (patched RTL, for equivalence only) |
-| Standard cells, final netlist | | 58,983 (5,908 hold, 1,441 spare, 1,261 clock, 553 port buffers) | 58,983 |
+| Standard cells, final netlist | | 58,990 | 58,990 |
 | Die area | <= 45,200 um2 | 45,196.7 um2 (245.81 x 183.87 um) | same outline |
 | Starting / final utilization | 47% / | 47.4% / 50.9% | 50.9% |
 | Aspect, long edge south | about 1.3:1 | 1.345 | same |
@@ -85,11 +81,9 @@ on the kit's typical-only placeholder views and are estimates.
 | Coverage, lines / branches | 90% / 90% | 100% / 99.8% | passes |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 | passes |
 
-Every A0 figure is from run r13's sign-off or own checks (commit cd5250d),
-except the loop slack, which is from the flow's final report of the same
-run. Every A1 figure is from run r14's sign-off and own checks (commit
-aaafa78), built on that A0 database, except the grant slack, which is from
-the ECO's own report of the same run.
+Every figure is from release run r15's sign-off or own checks (commit
+aaafa78), except the loop and grant slacks, which are from the flow's final
+report and the ECO's report of the same run.
 
 The RTL is frozen at commit 1d84359. The requirement's size of about
 48,000 instances is taken as the synthesized count (48,898 standard cells
