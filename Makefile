@@ -296,6 +296,16 @@ check-properties:
 	[ $$status -eq 0 ] && echo "PROPERTIES PASS" || { echo "PROPERTIES FAIL"; exit 1; }
 
 # ============================================================================
+# Protocol models
+# ============================================================================
+# Outside CI. The folder of the same name would otherwise make this target
+# look current and run nothing.
+.PHONY: model
+
+model:
+	$(MAKE) --no-print-directory -C model model
+
+# ============================================================================
 # Spare cells
 # ============================================================================
 # Writes the spare-cell map
