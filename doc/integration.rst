@@ -243,6 +243,12 @@ between the two pins at the chip counts against that uncertainty together
 with jitter. In scan shift both clocks run at 100 MHz and stay
 edge-aligned.
 
+Inside the block, hold at FF has little slack beyond that uncertainty
+(+0.4 ps in run r15 and +1.8 ps in run r16), on the write data of the bank
+6 table macro. A chip flow that times the block flat with its own
+extraction must check these paths again, since a few picoseconds of
+difference in extraction or derate can turn them into misses.
+
 Inside the block the cfg_clk tree is delayed at its root so that its mean
 arrival at the registers lies within 30 ps of core_clk's at SS, and the two
 pins therefore present about the same insertion delay. The mean insertion delay from

@@ -16,3 +16,5 @@ r13-a1,2026-12-23,cd5250d,a1 signoff,3.5,0.0,1.8,0,4,8683,58983,50.9,A1 metal-on
 r14,2026-12-23,aaafa78,a1 signoff,3.5,0.0,1.8,0,0,8683,58983,50.9,A1 on r13's A0 with every changed pin on its A0 V1 via and 27 corner spacings mended by line-end patches; XOR 0 below V1; SIGNOFF PASS at kva_a1 with every own check passing
 r15,2026-12-23,aaafa78,signoff,6.7,0.0,0.4,0,0,8684,58990,50.9,release run: A0 from an empty build folder in a fresh clone; SIGNOFF PASS at kva with every own check passing; --release passes
 r15-a1,2026-12-23,aaafa78,a1 signoff,6.7,0.0,0.4,0,0,8684,58990,50.9,release run: A1 on r15's A0 (7 and 22 spares; 24 corner spacings mended by patches); XOR 0 below V1; SIGNOFF PASS at kva_a1 with every own check passing
+r16,2026-12-24,b441ea4,signoff,3.5,0.0,1.8,0,0,8683,58983,50.9,release build repeated on a new machine from an empty build folder; figures equal r13's; SIGNOFF PASS at kva with every own check passing; --release passes
+r16-a1,2026-12-24,b441ea4,a1 signoff,3.5,0.0,1.8,0,0,8683,58983,50.9,A1 on r16's A0 (7 and 22 spares; 27 corner spacings mended by patches); figures equal r14's; XOR 0 below V1; SIGNOFF PASS at kva_a1 with every own check passing; --release passes

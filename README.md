@@ -42,7 +42,13 @@ and the only new V1 vias are the 25 on spare gate outputs that A0 left
 open, which drive the ECO's own nets. The frozen M1 item of A1's sign-off
 excepts those nets with its reason, since the requirements let V1 change.
 Runs r13 (A0) and r14 (A1 on r13's A0) signed off each level before the
-release run.
+release run. Run r16 repeated `make signoff` and `--release` on a newly
+installed machine from an empty build folder, at commit b441ea4, whose
+flow files are those of aaafa78, and both levels passed again with every
+own check. Its figures equal those of r13 and r14 (setup +3.5 ps, hold
++1.8 ps at FF), while r15's route differs from theirs for a reason that
+was not found. Both runs lie within the record check's tolerance of each
+other, as checked on A0 (see the run record).
 
 The targets against the measured results are given in the following table.
 Sign-off figures are on extracted parasitics at the SS, TT and FF corners,
