@@ -56,9 +56,9 @@ $(BUILD)/3_floorplan.key: $(BUILD)/2_scan.odb flow/floorplan.tcl flow/macros.tcl
 	$(HASH)
 $(BUILD)/4_pdn.key: $(BUILD)/3_floorplan.odb flow/pdn.tcl $(CONFIG) FORCE
 	$(HASH)
-$(BUILD)/5_place.key: $(BUILD)/4_pdn.odb flow/place.tcl flow/spares.tcl flow/stitch.tcl flow/report.tcl flow/picture.py $(SDC) $(CONFIG) FORCE
+$(BUILD)/5_place.key: $(BUILD)/4_pdn.odb flow/place.tcl flow/mirror.tcl flow/mirror_cells.tcl flow/spares.tcl flow/stitch.tcl flow/report.tcl flow/picture.py $(SDC) $(CONFIG) FORCE
 	$(HASH)
-$(BUILD)/6_cts.key: $(BUILD)/5_place.odb flow/cts.tcl flow/report.tcl flow/macro_timing.tcl flow/picture.py $(SDC) $(CONFIG) FORCE
+$(BUILD)/6_cts.key: $(BUILD)/5_place.odb flow/cts.tcl flow/mirror.tcl flow/mirror_cells.tcl flow/report.tcl flow/macro_timing.tcl flow/picture.py $(SDC) $(CONFIG) FORCE
 	$(HASH)
 $(BUILD)/7_1_groute.key: $(BUILD)/6_cts.odb flow/groute.tcl flow/report.tcl flow/macro_timing.tcl flow/picture.py $(SDC) $(CONFIG) FORCE
 	$(HASH)

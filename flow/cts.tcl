@@ -211,7 +211,8 @@ repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_timing -hold  -hold_margin  $hold_margin_ps  -max_buffer_percent 40
 
 detailed_placement
-optimize_mirroring
+source flow/mirror.tcl
+mirror_cells 6_cts
 check_placement -verbose
 global_connect
 

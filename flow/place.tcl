@@ -56,7 +56,8 @@ repair_design -slew_margin $slew_margin_pct
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
-optimize_mirroring
+source flow/mirror.tcl
+mirror_cells 5_place
 check_placement -verbose
 global_connect
 
