@@ -105,6 +105,12 @@ puts [format "eco: %d balance buffers removed, cfg_clk minus core_clk at SS %.1f
 # ============================================================================
 # Repair
 # ============================================================================
+# Macro pins keep a wider hold margin, set as extra hold uncertainty on the
+# macro clock pins for this repair only
+set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] \
+  -filter "name == clk || name == rclk || name == wclk"]
+set_clock_uncertainty -hold [expr {10 + $eco_macro_hold_margin_ps - $eco_hold_margin_ps}] $macro_clock_pins
+
 global_route -start_incremental
 repair_design -slew_margin $slew_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
@@ -133,6 +139,7 @@ foreach {name slack} $short {
   incr index
 }
 puts "eco: $index delay cells in front of hold endpoints"
+set_clock_uncertainty -hold 10 $macro_clock_pins
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement

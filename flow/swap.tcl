@@ -46,11 +46,13 @@ report_worst_slack -min -digits 1
 set slower {SL L L R}
 set faster {R L L SL}
 
-# Hold is taken to 10 ps and data slew at SS to 300 ps, 20 ps inside the
-# 320 ps limit, to cover the difference from sign-off's extraction
-set swap_hold_margin_ps 10
-set swap_slew_target_ps 300
-set swap_rounds         6
+# Hold is taken to 10 ps, setup to 12 ps and data slew at SS to 300 ps,
+# 20 ps inside the 320 ps limit, to cover the difference from sign-off's
+# extraction
+set swap_hold_margin_ps  10
+set swap_setup_target_ps 12
+set swap_slew_target_ps  300
+set swap_rounds          6
 
 proc flavor_swap {cell order} {
   set master [get_property $cell ref_name]
@@ -83,6 +85,70 @@ set log [open $reports/swap.txt w]
 set masters_before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# ============================================================================
+# Setup
+# ============================================================================
+# Each endpoint under the setup target gets the slowest cell of its worst
+# path moved to a faster flavor per round. A swap that takes any output of
+# the cell under the hold margin, or leaves the endpoint no better, is
+# taken back.
+set setup_swaps 0
+for {set round 1} {$round <= $swap_rounds} {incr round} {
+  set late {}
+  foreach path [find_timing_paths -path_delay max -slack_max $swap_setup_target_ps -group_path_count 2000 -endpoint_path_count 1] {
+    set ranked {}
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "output" && [string first / [get_full_name $pin]] >= 0} {
+        lappend ranked [list [get_cells -of_objects $pin] [expr {$arrival - $previous}]]
+      }
+      set previous $arrival
+    }
+    lappend late [get_full_name [get_property $path endpoint]] [lsort -real -decreasing -index 1 $ranked]
+  }
+  puts "swap: setup round $round, [expr {[llength $late] / 2}] endpoints under $swap_setup_target_ps ps of setup"
+  if {![llength $late]} {
+    break
+  }
+
+  set swapped 0
+  foreach {endpoint ranked} $late {
+    set end_pin [get_pins -quiet $endpoint]
+    if {![llength $end_pin]} {
+      set end_pin [get_ports $endpoint]
+    }
+    set before [get_property $end_pin slack_max]
+    if {$before >= $swap_setup_target_ps} {
+      continue
+    }
+    foreach candidate $ranked {
+      set cell [lindex $candidate 0]
+      set new [flavor_swap $cell $faster]
+      if {$new eq ""} {
+        continue
+      }
+      set old [get_property $cell ref_name]
+      replace_cell $cell $new
+      if {[worst_pin_slack [output_pins $cell] slack_min] < $swap_hold_margin_ps
+          || [get_property $end_pin slack_max] <= $before} {
+        replace_cell $cell $old
+        continue
+      }
+      puts $log [format "setup %s %s %s %s %.1f to %.1f" $endpoint [get_full_name $cell] $old $new \
+        $before [get_property $end_pin slack_max]]
+      incr swapped
+      break
+    }
+  }
+  incr setup_swaps $swapped
+  puts "swap: setup round $round, $swapped cells sped up"
+  if {!$swapped} {
+    break
+  }
 }
 
 # ============================================================================
@@ -124,13 +190,13 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
     }
     foreach candidate [lsort -real -decreasing -index 1 $ranked] {
       lassign $candidate cell setup
-      if {$setup < $setup_margin_ps} {
+      if {$setup < $swap_setup_target_ps} {
         break
       }
       set old [get_property $cell ref_name]
       set new [flavor_swap $cell $slower]
       replace_cell $cell $new
-      if {[worst_pin_slack [output_pins $cell] slack_max] < $setup_margin_ps} {
+      if {[worst_pin_slack [output_pins $cell] slack_max] < $swap_setup_target_ps} {
         replace_cell $cell $old
         continue
       }
@@ -221,7 +287,7 @@ proc clock_driver_to_swap {cell order} {
 }
 
 proc try_clock_swap {driver order} {
-  global swap_hold_margin_ps setup_margin_ps log
+  global swap_hold_margin_ps swap_setup_target_ps log
   set new [flavor_swap $driver $order]
   if {$new eq ""} {
     return 0
@@ -230,7 +296,7 @@ proc try_clock_swap {driver order} {
   lassign [clocked_slack $driver] hold setup
   replace_cell $driver $new
   lassign [clocked_slack $driver] hold_now setup_now
-  if {$hold_now < min($hold, $swap_hold_margin_ps) || $setup_now < min($setup, $setup_margin_ps)} {
+  if {$hold_now < min($hold, $swap_hold_margin_ps) || $setup_now < min($setup, $swap_setup_target_ps)} {
     replace_cell $driver $old
     return 0
   }
@@ -308,7 +374,7 @@ foreach {pin slew} $over {
   puts [format "swap: %s slew %.1f ps, now %.1f ps" [get_full_name $pin] $slew [get_property $pin slew_max]]
 }
 close $log
-puts "swap: $hold_swaps cells slowed for hold, $slew_swaps drivers sped up for slew"
+puts "swap: $setup_swaps cells sped up for setup, $hold_swaps slowed for hold, $slew_swaps drivers sped up for slew"
 
 # Extraction drops the wires' patches from the database, so the final stage
 # applies the swaps to the ECO database instead of this one being written
