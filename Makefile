@@ -189,7 +189,16 @@ signoff-kva_a1: a1-synth a1-gds
 # points them at the placed database.
 FINAL ?= $(BUILD)/8_final.odb
 
-.PHONY: check-final
+.PHONY: check-final timing-causes
+
+# Hold delay cells by endpoint class at FF, worst setup paths and the
+# core_clk tree at SS, written to reports/causes
+timing-causes:
+	@mkdir -p $(LOGS)
+	for corner in FF SS; do \
+	  BUILD_DIR=$(BUILD) CAUSE_DIR=$(BUILD)/reports/causes CORNER=$$corner \
+	    $(RUN_OR) flow/timing_causes.tcl > $(LOGS)/timing_causes_$$corner.log 2>&1 || exit 1; \
+	done
 
 # One session a corner. The layout items are judged in the SS session.
 check-final:

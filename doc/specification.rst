@@ -919,15 +919,22 @@ tree.
 
 The 30 macro clock pins are taken off the net while the tree is built, so
 that the tree builder does not give the macros a tree of their own. Each
-pin then gets a BUFx4 of its own beside it, fed from the net that feeds the
-ungated core_clk leaf driver nearest to the pin, and no register shares a
-net with a macro clock pin. A leaf shared with macro clock pins carried up
-to 100 fF of macro load, which put its registers' clock pins over the slew
-limit, and it clocked the macros 10 to 54 ps after the mean register
-arrival. At 50 ps of hold on every macro input, that cost a delay cell on
-most write-data pins. The buffer one level up, lightly loaded, clocks each
-macro ahead of the registers that launch its write data, within the setup
-slack into the macros, which is measured at each stage from the tree on.
+pin then gets a BUFx12 of its own beside it, and no register shares a net
+with a macro clock pin. A leaf shared with macro clock pins carried up to
+100 fF of macro load, which put its registers' clock pins over the slew
+limit.
+
+The macros are clocked early on purpose, as a stated useful skew. Every
+macro input holds for 50 ps, and bank write data leaves a gated register
+through one NOR2, a bare path of 58 to 66 ps at FF. A macro clocked with
+those registers therefore needs a delay cell on nearly every write-data pin
+(1,345 cells in release 1.0). Each macro clock buffer is first fed from two
+levels above the nearest ungated leaf driver, and then moved up the tree to
+the feed that gives the macro the best worst hold slack at FF while every
+setup slack at its pins keeps 40 ps at SS, a reserve for the change from
+placement estimates to routed wires. The macro's read data then also
+leaves earlier. The clock-tree stage prints the chosen feed of every
+macro with its hold and setup slack.
 
 The cfg_clk tree is much smaller than core_clk's. Buffers at its root
 delay it until the mean arrival at its registers is within 10 ps of
@@ -1019,12 +1026,25 @@ and clock buffers are RVT or LVT first.
 The three flavors of a cell share its size and pins and differ only in the
 threshold implant, so a flavor swap on the routed database needs no new
 placement or wiring. The last hold and slew misses are closed that way after
-the ECO's route. A hold endpoint within 10 ps gets one cell of its shortest
-path moved to a slower flavor per round (SLVT to LVT, LVT to RVT), where
-that cell keeps at least 10 ps of setup slack. A data pin over 300 ps of
+the ECO's route. An endpoint under 12 ps of setup at SS gets the slowest
+cell of its worst path moved to a faster flavor per round, where the
+cell's outputs keep the hold margin. A hold endpoint within 10 ps gets one
+cell of its shortest path moved to a slower flavor per round (SLVT to LVT,
+LVT to RVT), where that cell keeps at least 12 ps of setup slack. A data pin over 300 ps of
 slew at SS, 20 ps inside the Liberty limit, gets a faster driver where the
 driver's fanout keeps its hold margin. The margins cover the difference
 between the flow's extraction and sign-off's.
+
+The ECO repairs hold before it routes every signal net again, and that
+route moves each endpoint's hold slack by a standard deviation of 2.8 ps at
+register pins and 6.5 ps at macro pins (measured between run r16's routed
+and final databases). The ECO's hold margin is the 5 ps kept at sign-off
+plus one deviation, 8 ps at register pins and 12 ps at macro pins, and the
+threshold swaps take the endpoints that the route moves further. An
+unbalanced scan link has about 15 ps of hold slack with no delay cell (the
+launching flop's 30 ps clock-to-output at FF less 4.7 ps of scan-input
+hold and 10 ps of uncertainty), so a margin of 15 ps put a cell on nearly
+every scan link.
 
 Spare cells
 -----------
@@ -1340,5 +1360,6 @@ where they come from.
      - 553
 
 Synthesis reports 48,898 cells. Placement's repair replaces some of its
-buffers, so 46,289 of its cells remain. Most hold delay cells come from the
-ECO's 15 ps hold margin, and 187 sit in front of macro inputs.
+buffers, so 46,289 of its cells remain. In release 1.0 most hold delay cells come from the
+ECO's 15 ps hold margin on scan links (about 3,800), and 1,454 delay
+macro inputs, most of them bank write data (run r17 gives the breakdown).

@@ -126,6 +126,9 @@ set clock_balance_buffer BUFx4_ASAP7_75t_L
 set macro_clock_buffer   BUFx12_ASAP7_75t_L
 set clock_balance_step_ps 20
 set macro_clock_names    {clk rclk wclk}
+# Setup slack kept at the macro pins when their clock feed is chosen, for
+# the loss from placement estimates to the routed design
+set macro_setup_reserve_ps 40
 set setup_margin_ps      10
 set hold_margin_ps       5
 

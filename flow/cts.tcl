@@ -201,6 +201,105 @@ unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 
 # ============================================================================
+# Macro clock feed points
+# ============================================================================
+# A macro clocked with the registers around it needs a delay cell on nearly
+# every write-data pin, since its inputs hold for 50 ps and the write data
+# leaves a register through one gate. Each macro clock buffer is moved up
+# the tree to the feed net that gives the macro the best worst hold slack at
+# FF while every setup slack at its pins keeps a reserve for routing at SS.
+# The early macro clock is a stated useful skew.
+proc macro_clock_score {inst} {
+  global macro_clock_names macro_setup_reserve_ps
+  set hold  1e9
+  set setup 1e9
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {[get_property $pin lib_pin_name] in $macro_clock_names} {
+      continue
+    }
+    set pin_hold  [get_property $pin slack_min]
+    set pin_setup [get_property $pin slack_max]
+    if {$pin_hold ne "" && $pin_hold < $hold} {
+      set hold $pin_hold
+    }
+    if {$pin_setup ne "" && $pin_setup < $setup} {
+      set setup $pin_setup
+    }
+  }
+  set score [expr {$setup >= $macro_setup_reserve_ps ? $hold : -1e9}]
+  return [list $score $hold $setup]
+}
+
+proc feed_candidates {net} {
+  set nets [list $net]
+  while {[set driver [net_driver $net]] ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend nets $net
+  }
+  return $nets
+}
+
+# Every buffer is tried at the same level at once, since one estimate of
+# the whole block takes half a minute
+set root_net [[$block findBTerm core_clk] getNet]
+set feeds [dict create]
+foreach buffer [$block getInsts] {
+  if {![string match macro_clock_buffer_* [$buffer getName]]} {
+    continue
+  }
+  set candidates {}
+  foreach net [feed_candidates [[$buffer findITerm A] getNet]] {
+    if {$net ne $root_net} {
+      lappend candidates $net
+    }
+  }
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set macro [$iterm getInst]
+    }
+  }
+  dict set feeds $buffer [list $macro $candidates]
+}
+
+set levels [tcl::mathfunc::max {*}[lmap {buffer feed} $feeds { llength [lindex $feed 1] }]]
+set tried [dict create]
+for {set level 0} {$level < $levels} {incr level} {
+  dict for {buffer feed} $feeds {
+    lassign $feed macro candidates
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [lindex $candidates [expr {min($level, [llength $candidates] - 1)}]]
+  }
+  estimate_parasitics -placement
+  dict for {buffer feed} $feeds {
+    dict lappend tried $buffer [macro_clock_score [lindex $feed 0]]
+  }
+}
+
+dict for {buffer feed} $feeds {
+  lassign $feed macro candidates
+  set scores [dict get $tried $buffer]
+  set best 0
+  for {set level 1} {$level < [llength $candidates]} {incr level} {
+    if {[lindex $scores $level 0] > [lindex $scores $best 0]} {
+      set best $level
+    }
+  }
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect [lindex $candidates $best]
+  puts [format "macro clock %-22s level %d up %-32s hold %6.1f setup %6.1f ps (first feed %6.1f %6.1f)" \
+    [$buffer getName] [expr {$best + 2}] [[lindex $candidates $best] getName] \
+    {*}[lrange [lindex $scores $best] 1 2] {*}[lrange [lindex $scores 0] 1 2]]
+}
+estimate_parasitics -placement
+
+read_sdc flow/constraints/kva_func.sdc
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+
+# ============================================================================
 # Timing repair at both corners
 # ============================================================================
 report_worst_slack -max

@@ -18,3 +18,5 @@ r15,2026-12-23,aaafa78,signoff,6.7,0.0,0.4,0,0,8684,58990,50.9,release run: A0 f
 r15-a1,2026-12-23,aaafa78,a1 signoff,6.7,0.0,0.4,0,0,8684,58990,50.9,release run: A1 on r15's A0 (7 and 22 spares; 24 corner spacings mended by patches); XOR 0 below V1; SIGNOFF PASS at kva_a1 with every own check passing
 r16,2026-12-24,b441ea4,signoff,3.5,0.0,1.8,0,0,8683,58983,50.9,release build repeated on a new machine from an empty build folder; figures equal r13's; SIGNOFF PASS at kva with every own check passing; --release passes
 r16-a1,2026-12-24,b441ea4,a1 signoff,3.5,0.0,1.8,0,0,8683,58983,50.9,A1 on r16's A0 (7 and 22 spares; 27 corner spacings mended by patches); figures equal r14's; XOR 0 below V1; SIGNOFF PASS at kva_a1 with every own check passing; --release passes
+r17a,2026-12-24,325bcb0,swap,16.3,0.0,3.2,,not run,,,,ECO margins 8/12 ps and setup swaps on r16's routed database; 410 ECO hold cells against 3973; flow extraction only; not signed off
+r17b,2026-12-24,work tree,groute,-1.2,-1.2,-21.6,0,not run,,,,macro clock feed points chosen at the tree stage on r16's placed database; 406 tree-stage hold cells against 1843

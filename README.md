@@ -50,6 +50,26 @@ own check. Its figures equal those of r13 and r14 (setup +3.5 ps, hold
 was not found. Both runs lie within the record check's tolerance of each
 other, as checked on A0 (see the run record).
 
+The flow at main has moved on from release 1.0 toward a release with
+fewer hold cells and more timing margin, and it is not yet signed off
+(run r17, `runs/r17_hold_causes.rst`). The ECO's hold margin is now
+derived from the route's measured noise (8 ps at registers, 12 ps at macro
+pins, against 15 ps), the swap stage also closes setup to 12 ps, and the
+macros are clocked early as a stated useful skew. On r16's databases these
+took the ECO's delay cells from 3,973 to 410 and the tree stage's from
+1,843 to 406, and the flow's own extraction read setup +16.3 ps and hold
++3.2 ps after the swaps of the ECO trial. Neither trial was routed to the
+end on one database or signed off. `make timing-causes` writes the hold
+cell and setup loss breakdown of a final database.
+
+A rebuild of release 1.0 does not repeat exactly. Cell mirroring broke
+ties in an order set by memory addresses, so clean builds of aaafa78 land
+on one of at least two layouts (r13 and r16 against r15). Mirroring now
+runs in a process of its own, and two clean builds at main were byte-equal
+through global route on one machine. The stages after it were not repeated
+with that change, and a different memory allocator in the tool's process
+was seen to pick other ties.
+
 The targets against the measured results are given in the following table.
 Sign-off figures are on extracted parasitics at the SS, TT and FF corners,
 with 5% OCV and the specification's uncertainty. Figures of the macros rest
