@@ -1360,6 +1360,7 @@ where they come from.
      - 553
 
 Synthesis reports 48,898 cells. Placement's repair replaces some of its
-buffers, so 46,289 of its cells remain. In release 1.0 most hold delay cells come from the
-ECO's 15 ps hold margin on scan links (about 3,800), and 1,454 delay
-macro inputs, most of them bank write data (run r17 gives the breakdown).
+buffers, so 46,289 of its cells remain. In release 1.0 most hold delay
+cells come from the ECO's 15 ps hold margin on scan links (about 3,800),
+and 1,454 delay macro inputs, most of them bank write data (run r17 gives
+the breakdown).
