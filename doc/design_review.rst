@@ -9,7 +9,10 @@ cases through it: area and pin counts against the floorplan, timing budgets,
 clock and power plans, and the design's own hazards. Findings R1 to R13 come
 from that review, and S1 to S5 from a second review of the plan. Each
 finding stands with its failing case, its severity, the change made to the
-design and the test or run that covers it, with its result in run r13. The
+design and the test or run that covers it, with its result in run r13.
+Findings T1 to T10 come from a review of the early macro clocks and the
+ECO's derived hold margins (run r17), and are open where no run has yet
+covered them. The
 fixes are part of the Hongze-KVA Block Specification. Every testbench run
 named below passed in the sign-off of run r13, on the RTL and on the final
 netlist.
@@ -214,3 +217,86 @@ margin.
      - Counters count in core_clk flops and are read by cfg_clk as ordinary
        synchronous paths.
      - ``+test=axi`` (an 8-block append adds exactly 8)
+   * - T1
+     - The feed search improves macro input hold by clocking earlier, and the
+       read data path from the typical-only macro view (196 ps at every
+       corner) into the bank output registers loses that skew at SS, where
+       the tree segment is about twice as slow as at FF.
+     - Serious
+     - The search scores the worst hold and setup slack over every macro pin,
+       read data outputs included, in a session that times SS and FF with the
+       5% OCV and reconvergence credit, so a feed that breaks read-data hold
+       at either corner is not taken. Printing the skew at both corners is
+       open.
+     - Tree stage of run r17b (worst macro-pin hold and setup printed per
+       feed). Sign-off hold at SS on a routed database is open.
+   * - T2
+     - The A1 count saturation edit lands on the count macros' write data and
+       mask pins, whose setup the search may cut to the 40 ps reserve, and A1
+       can neither move, resize nor swap cells to mend a miss.
+     - Serious
+     - Open. The count macros kept 254 to 286 ps of setup in run r17b. A rule
+       that keeps 100 ps plus the route allowance at every macro pin in an A1
+       edit cone is to be added to the search.
+     - Open (A1 on a routed database with the new feeds).
+   * - T3
+     - The 40 ps reserve is not derived, and where setup binds the reserve is
+       spent by hold cells and two routes. In run r17b the bank address pins
+       read 6.2 and 7.5 ps at global route.
+     - Serious
+     - Open. The reserve is to be derived from the measured change from
+       placement estimates to the routed design, and hold repair at the macro
+       pins kept within it.
+     - Global route of run r17b. A full route is open.
+   * - T4
+     - The ECO margins of 8 and 12 ps rest on one standard deviation of the
+       route's change measured in run r16, so about one endpoint in six ends
+       below the 5 ps kept at sign-off, and a heavy tail leaves endpoints
+       that no swap can reach.
+     - Serious
+     - Open. In trial r17a the swaps reached +3.2 ps, short of 5 ps. The
+       margins are to be set from a measured quantile on a run with the new
+       clocking.
+     - Trial r17a (flow extraction, hold +3.2 ps). Sign-off open.
+   * - T5
+     - A scan link with no delay cell keeps about 15 ps of hold before skew
+       between neighbouring leaves, and a link driven from an RVT flop has no
+       swap left.
+     - Minor
+     - Open. The chain order follows placement and clock gates, not leaves.
+     - Open.
+   * - T6
+     - check-final bounds the skew of registers only, so nothing checks the
+       chosen macro clock skew on the final database.
+     - Minor
+     - Open. The macro skew is to be reported at SS and FF by check-final.
+     - Open.
+   * - T7
+     - Each moved buffer adds a pin and a wire to an upper tree net after the
+       tree is balanced, which delays every register below that net.
+     - Minor
+     - The timing of the whole block is estimated again after each level of
+       the search and after the last move, and the repair that follows sees
+       the result.
+     - Tree stage of run r17b.
+   * - T8
+     - The search starts two levels above the leaf driver and only moves up,
+       so a macro that misses the reserve at the start has no later feed to
+       fall back on.
+     - Minor
+     - Open. The descriptor macro kept its first feed at -21.9 ps of setup in
+       run r17b.
+     - Open.
+   * - T9
+     - With a feed near the root the uncommon clock path between register and
+       macro is the full insertion delay, and 5% of it comes off the reserve.
+     - Minor
+     - The tree stage times with the SDC's 5% derates and reconvergence
+       credit, so the search sees that loss.
+     - Tree stage of run r17b.
+   * - T10
+     - The new setup swap pass has no stop at 35% SLVT.
+     - Minor
+     - Open. The SLVT share was 2.7% in release 1.0 and the trial swapped one
+       cell to SLVT. check-final checks the share on the final database.
+     - check-final on the next final database.

@@ -79,7 +79,7 @@ launching flop's clock-to-QN (30 ps at FF) less the scan-input hold time
 (4.7 ps) and the 10 ps hold uncertainty, about 15 ps of slack with no
 cell. The ECO repaired to 15 ps, which is that figure, so nearly every scan
 link that was not exactly balanced got a cell. Over the scan classes the
-ECO added about 3,770 cells, and the slack now is over 55 ps.
+ECO added about 3,540 cells, and the slack now is over 49 ps.
 
 .. code-block:: text
 
