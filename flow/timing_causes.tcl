@@ -64,7 +64,11 @@ proc figure {value {digits 1}} {
   if {$value eq ""} {
     return n/a
   }
-  return [format "%.${digits}f" [expr {$value == 0 ? 0.0 : $value}]]
+  set text [format "%.${digits}f" $value]
+  if {[regexp {^-0\.0*$} $text]} {
+    set text [string range $text 1 end]
+  }
+  return $text
 }
 
 proc mean {values} {
@@ -477,10 +481,10 @@ if {$corner eq "FF"} {
   puts $channel "skew is capture minus launch clock arrival in ps (late capture, early launch as timed), nominal is the same without derates,"
   puts $channel "CRPR is the credit the tool applied, bare path is the shortest data path less the hold cells' own delay,"
   puts $channel "cell is the hold cell delay on the path, slack is the worst hold slack now and bare slack the slack less the cell delay,"
-  puts $channel "<0, <5 and <15 count the endpoints whose bare slack is under 0 ps, the tree stage margin and the routed repair margin"
+  puts $channel "<0 to <15 count the endpoints whose bare slack is under 0, 5, 10 and 15 ps"
   puts $channel ""
-  puts $channel [format "%-48s %6s %5s %5s %6s %6s %8s %8s %8s %7s %8s %8s %8s %8s %5s %5s %5s" \
-    class cells cts later ends logic "skew med" "skew p90" "nom med" "CRPR" "bare med" "cell med" "slack" "bare slk" "<0" "<5" "<15"]
+  puts $channel [format "%-48s %6s %5s %5s %6s %6s %8s %8s %8s %7s %8s %8s %8s %8s %5s %5s %5s %5s" \
+    class cells cts later ends logic "skew med" "skew p90" "nom med" "CRPR" "bare med" "cell med" "slack" "bare slk" "<0" "<5" "<10" "<15"]
 
   set class_stats [dict create]
   dict for {pin_name record} $records {
@@ -514,10 +518,10 @@ if {$corner eq "FF"} {
         }
       }
     }
-    set short [lmap limit {0 5 15} {
+    set short [lmap limit {0 5 10 15} {
       llength [lmap value [dict get $values bare_slack] { expr {$value < $limit ? 1 : [continue]} }]
     }]
-    puts $channel [format "%-48s %6d %5s %5s %6d %6d %8s %8s %8s %7s %8s %8s %8s %8s %5d %5d %5d" \
+    puts $channel [format "%-48s %6d %5s %5s %6d %6d %8s %8s %8s %7s %8s %8s %8s %8s %5d %5d %5d %5d" \
       $class $cells [expr {$cts_known ? $cts : "n/a"}] [expr {$cts_known ? $cells - $cts : "n/a"}] $ends $logic \
       [figure [median [dict get $values skew]]] [figure [percentile [dict get $values skew] 0.9]] \
       [figure [median [dict get $values nominal]]] [figure [median [dict get $values credit]]] \
@@ -709,9 +713,9 @@ if {$corner eq "SS"} {
       launch [dict get $figures launch_time] capture [dict get $figures capture_time] \
       credit [dict get $figures credit] hold [dict get $figures hold_delay] common none uncommon_launch "" uncommon_capture "" \
       ocv "" ocv_five "" skew "" loss ""]
-    dict set row loss [expr {[dict get $figures launch_time] - [dict get $figures capture_time] - [dict get $figures credit]}]
     set capture_pin [dict get $figures capture_pin]
     if {![is_port $launch] && $capture_pin ne ""} {
+      dict set row loss [expr {[dict get $figures launch_time] - [dict get $figures capture_time] - [dict get $figures credit]}]
       dict set row skew [expr {[nominal_arrival $launch] - [nominal_arrival $capture_pin]}]
     }
     if {$common ne "" && ![is_port $launch] && $capture_pin ne ""} {
@@ -745,11 +749,11 @@ if {$corner eq "SS"} {
   set rank 0
   foreach row $rows {
     incr rank
-    puts $channel [format "%4d %7.1f %8.1f %6.1f %8.1f %8.1f %6s %8s %8s %6s %6s %6s %6.1f  %-30s %-62s %s" $rank \
+    puts $channel [format "%4d %7.1f %8.1f %6.1f %8.1f %8.1f %6s %8s %8s %6s %6s %6s %6s  %-30s %-62s %s" $rank \
       [dict get $row slack] [dict get $row data] [dict get $row hold] [dict get $row launch] [dict get $row capture] \
       [figure [dict get $row credit]] \
       [figure [dict get $row uncommon_launch]] [figure [dict get $row uncommon_capture]] [figure [dict get $row ocv]] \
-      [figure [dict get $row ocv_five]] [figure [dict get $row skew]] [dict get $row loss] \
+      [figure [dict get $row ocv_five]] [figure [dict get $row skew]] [figure [dict get $row loss]] \
       [dict get $row common] [dict get $row start] [dict get $row end]]
   }
 
@@ -760,10 +764,10 @@ if {$corner eq "SS"} {
   set fives  {}
   set credits {}
   foreach row $rows {
-    lappend losses  [dict get $row loss]
     lappend credits [dict get $row credit]
-    if {[dict get $row skew] ne ""} {
-      lappend skews [dict get $row skew]
+    if {[dict get $row loss] ne ""} {
+      lappend losses [dict get $row loss]
+      lappend skews  [dict get $row skew]
     }
     if {[dict get $row ocv] ne ""} {
       lappend ocvs  [dict get $row ocv]
@@ -780,6 +784,19 @@ if {$corner eq "SS"} {
       [figure [expr {[llength $values] ? [tcl::mathfunc::max {*}$values] : ""}]]]
   }
   puts $channel [format "%-44s %8.1f" "setup uncertainty" [dict get $uncertainty max]]
+
+  # The loss is the nominal skew plus the OCV on the uncommon path, because
+  # the nominal arrival is the mean of the late and early one and the CRPR
+  # credit is the late to early spread at the common cell
+  set mean_loss [mean $losses]
+  if {$mean_loss ne "" && $mean_loss != 0} {
+    puts $channel ""
+    puts $channel [format "Of the mean clock loss of %.1f ps over %d paths, %.1f ps (%.0f%%) is nominal skew and %.1f ps (%.0f%%) is OCV on the uncommon clock path." \
+      $mean_loss [llength $losses] [mean $skews] [expr {100.0 * [mean $skews] / $mean_loss}] \
+      [expr {$mean_loss - [mean $skews]}] [expr {100.0 * ($mean_loss - [mean $skews]) / $mean_loss}]]
+  } else {
+    puts $channel "The split of the clock loss could not be computed, no path has a register launch and a capture clock pin."
+  }
   close $channel
 
   # ==========================================================================

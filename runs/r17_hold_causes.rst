@@ -231,6 +231,17 @@ were byte-equal through global route (-5.8 ps setup, -21.0 ps hold). The
 result still depends on the memory allocator of the tool's process, and a
 different allocator picked other ties in a trial.
 
+Open question
+=============
+
+A session of the cause script that read the shift-mode SDC (``scan_en``
+and ``test_mode`` at 1) found the clock stopped at the 115 clock gates
+whose SE pin ``scan_en`` drives, which left 3,394 of the 9,521 scan-input
+pins untimed. Sign-off's constrained check of run r16 reports, for mode
+``shift``, that 0 register clock pins have no clock. The two were not
+reconciled in this run, so shift-mode hold at the gated registers is not
+taken as shown by this record.
+
 Not done
 ========
 
