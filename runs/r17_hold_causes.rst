@@ -108,6 +108,10 @@ on that part costs 14 to 27 ps a path, and the nominal skew is within
 and those behind clock gates five to seven. Insertion delay at SS runs from
 312.6 to 404.6 ps, and the skew over 9,448 registers is 92.0 ps. Of 111
 clock gates, 3,333 registers sit behind them and 6,115 on the free tree.
+The tree splits at the port itself: one buffer feeds every free register
+and another every clock gate, so a path between a gated and a free
+register gets no reconvergence credit at all. Over the 50 paths, OCV on
+the uncommon part makes 78% of the clock loss and skew 22%.
 
 Route noise
 ===========
