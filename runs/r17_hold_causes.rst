@@ -231,7 +231,9 @@ global route repeated exactly (-6.0 ps), and from a tree database with the
 other tie it read -5.8 ps, the figure of r13's rebuilt tree, so the two
 layout families of r13/r16 and r15 start at these ties. Mirroring now runs
 in a process of its own (commit 55dd994), and two clean builds with it
-were byte-equal through global route (-5.8 ps setup, -21.0 ps hold). The
+were byte-equal through global route (-5.8 ps setup, -21.0 ps hold). A
+third clean build, the CI run of ``.ci/run`` with ``HOME`` unset on other
+cores, gave a placed database byte-equal to theirs (9 steps passed). The
 result still depends on the memory allocator of the tool's process, and a
 different allocator picked other ties in a trial.
 

@@ -66,7 +66,7 @@ A rebuild of release 1.0 does not repeat exactly. Cell mirroring broke
 ties in an order set by memory addresses, so clean builds of aaafa78 land
 on one of at least two layouts (r13 and r16 against r15). Mirroring now
 runs in a process of its own, and two clean builds at main were byte-equal
-through global route on one machine. The stages after it were not repeated
+through global route on one machine, and a third through placement. The stages after it were not repeated
 with that change, and a different memory allocator in the tool's process
 was seen to pick other ties.
 
