@@ -126,9 +126,14 @@ set clock_balance_buffer BUFx4_ASAP7_75t_L
 set macro_clock_buffer   BUFx12_ASAP7_75t_L
 set clock_balance_step_ps 20
 set macro_clock_names    {clk rclk wclk}
-# Setup slack kept at the macro pins when their clock feed is chosen, for
-# the loss from placement estimates to the routed design
-set macro_setup_reserve_ps 40
+# Macro clock feeds. The setup reserve is the 10 ps sign-off margin plus the
+# 35 ps that bank address pins lost from the tree stage to global route.
+# Macros that the A1 edits reach keep 100 ps more for spare gates and their
+# wires. Hold beyond the goal buys no cell, so setup decides above it.
+set macro_setup_reserve_ps    45
+set a1_edit_macros            {u_alloc.g_count* u_alloc.g_list*}
+set a1_macro_setup_reserve_ps 145
+set macro_hold_goal_ps        30
 set setup_margin_ps      10
 set hold_margin_ps       5
 
@@ -139,6 +144,7 @@ set slew_margin_pct      20
 # The ECO routes every signal net again after its repair, which moves each
 # endpoint's hold slack by a standard deviation of 2.8 ps at register pins
 # and 6.5 ps at macro pins. Each margin is the 5 ps kept at sign-off plus
-# one deviation, and the swap stage takes the tail.
-set eco_hold_margin_ps       8
-set eco_macro_hold_margin_ps 12
+# the loss that one endpoint in a hundred exceeds (2.33 deviations), and the
+# swap stage takes the rest.
+set eco_hold_margin_ps       12
+set eco_macro_hold_margin_ps 20

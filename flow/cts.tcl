@@ -207,10 +207,17 @@ estimate_parasitics -placement
 # every write-data pin, since its inputs hold for 50 ps and the write data
 # leaves a register through one gate. Each macro clock buffer is moved up
 # the tree to the feed net that gives the macro the best worst hold slack at
-# FF while every setup slack at its pins keeps a reserve for routing at SS.
+# FF, up to a goal, while every setup slack at its pins keeps a reserve for
+# routing at SS. Among feeds at the goal the one with most setup is taken.
 # The early macro clock is a stated useful skew.
 proc macro_clock_score {inst} {
-  global macro_clock_names macro_setup_reserve_ps
+  global macro_clock_names macro_setup_reserve_ps a1_edit_macros a1_macro_setup_reserve_ps macro_hold_goal_ps
+  set reserve $macro_setup_reserve_ps
+  foreach pattern $a1_edit_macros {
+    if {[string match $pattern [$inst getName]]} {
+      set reserve $a1_macro_setup_reserve_ps
+    }
+  }
   set hold  1e9
   set setup 1e9
   foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
@@ -226,7 +233,7 @@ proc macro_clock_score {inst} {
       set setup $pin_setup
     }
   }
-  set score [expr {$setup >= $macro_setup_reserve_ps ? $hold : -1e9}]
+  set score [expr {$setup >= $reserve ? min($hold, $macro_hold_goal_ps) : -1e9}]
   return [list $score $hold $setup]
 }
 
@@ -281,7 +288,9 @@ dict for {buffer feed} $feeds {
   set scores [dict get $tried $buffer]
   set best 0
   for {set level 1} {$level < [llength $candidates]} {incr level} {
-    if {[lindex $scores $level 0] > [lindex $scores $best 0]} {
+    lassign [lindex $scores $level] score hold setup
+    lassign [lindex $scores $best] best_score best_hold best_setup
+    if {$score > $best_score || ($score == $best_score && $setup > $best_setup)} {
       set best $level
     }
   }
