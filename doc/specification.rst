@@ -929,12 +929,32 @@ macro input holds for 50 ps, and bank write data leaves a gated register
 through one NOR2, a bare path of 58 to 66 ps at FF. A macro clocked with
 those registers therefore needs a delay cell on nearly every write-data pin
 (1,345 cells in release 1.0). Each macro clock buffer is first fed from two
-levels above the nearest ungated leaf driver, and then moved up the tree to
-the feed that gives the macro the best worst hold slack at FF while every
-setup slack at its pins keeps 40 ps at SS, a reserve for the change from
-placement estimates to routed wires. The macro's read data then also
-leaves earlier. The clock-tree stage prints the chosen feed of every
-macro with its hold and setup slack.
+levels above the nearest ungated leaf driver, and then moved up the tree.
+The feed taken gives the macro the best worst hold slack at FF up to a goal
+of 30 ps, while every setup slack at its pins keeps a reserve at SS. Among
+the feeds that reach the goal, the one with the most setup slack is taken,
+because hold slack beyond the ECO's macro margin saves no cell. The macro's
+read data then also leaves earlier. The clock-tree stage prints the chosen
+feed of every macro with its hold and setup slack.
+
+The reserves are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Macros
+     - Setup reserve
+     - Derivation
+   * - Banks and descriptor macro
+     - 45 ps
+     - 10 ps sign-off margin plus 35 ps for the loss to global route
+       (in run r17b, bank address pins chosen with at least 40 ps at the
+       tree stage read 6.2 ps at global route)
+   * - Free-list and count macros
+     - 145 ps
+     - 45 ps plus 100 ps for the spare gates and wires of the A1 edits,
+       which reach these macros' inputs and which A1 cannot resize
 
 The cfg_clk tree is much smaller than core_clk's. Buffers at its root
 delay it until the mean arrival at its registers is within 10 ps of
@@ -1039,8 +1059,11 @@ The ECO repairs hold before it routes every signal net again, and that
 route moves each endpoint's hold slack by a standard deviation of 2.8 ps at
 register pins and 6.5 ps at macro pins (measured between run r16's routed
 and final databases). The ECO's hold margin is the 5 ps kept at sign-off
-plus one deviation, 8 ps at register pins and 12 ps at macro pins, and the
-threshold swaps take the endpoints that the route moves further. An
+plus the loss that one endpoint in a hundred exceeds, 2.33 deviations (12 ps
+at register pins and 20 ps at macro pins), and the threshold swaps take
+the endpoints that the route moves further. With one deviation (8 and
+12 ps) the swaps of trial r17a ended at +3.2 ps, with four endpoints left
+that no swap could reach. An
 unbalanced scan link has about 15 ps of hold slack with no delay cell (the
 launching flop's 30 ps clock-to-output at FF less 4.7 ps of scan-input
 hold and 10 ps of uncertainty), so a margin of 15 ps put a cell on nearly

@@ -237,16 +237,26 @@ cores, gave a placed database byte-equal to theirs (9 steps passed). The
 result still depends on the memory allocator of the tool's process, and a
 different allocator picked other ties in a trial.
 
-Open question
-=============
+Shift-mode timing at gated registers
+====================================
 
 A session of the cause script that read the shift-mode SDC (``scan_en``
 and ``test_mode`` at 1) found the clock stopped at the 115 clock gates
 whose SE pin ``scan_en`` drives, which left 3,394 of the 9,521 scan-input
-pins untimed. Sign-off's constrained check of run r16 reports, for mode
-``shift``, that 0 register clock pins have no clock. The two were not
-reconciled in this run, so shift-mode hold at the gated registers is not
-taken as shown by this record.
+pins untimed. OpenSTA passes no rising edge through an ICG cell whose ENA
+or SE input is held at 1, so a plain session of the flow cannot time those
+registers in shift mode. Sign-off times them: its shift-mode report of run
+r16 at FF holds a setup and a hold slack for every one of the 9,521
+scan-input pins (the worst hold 11.0 ps, a spare flop's link into bank 9).
+
+.. code-block:: text
+
+   $ grep /SI timing/shift/FF/sta.tsv | cut -f3 | sort | uniq -c
+      9521 hold
+      9521 setup
+
+The flow's own stages time shift paths with ``scan_en`` and ``test_mode``
+left free, so the hold repair sees every scan link.
 
 Not done
 ========
