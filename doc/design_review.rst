@@ -235,29 +235,30 @@ margin.
        mask pins, whose setup the search may cut to the 40 ps reserve, and A1
        can neither move, resize nor swap cells to mend a miss.
      - Serious
-     - Open. The count macros kept 254 to 286 ps of setup in run r17b. A rule
-       that keeps 100 ps plus the route allowance at every macro pin in an A1
-       edit cone is to be added to the search.
-     - Open (A1 on a routed database with the new feeds).
+     - The free-list and count macros, which the A1 edits reach, keep
+       145 ps of setup at every pin when their feed is chosen (the 45 ps
+       reserve plus 100 ps for the A1 gates and wires).
+     - Tree stage and A1 sign-off of run r18.
    * - T3
      - The 40 ps reserve is not derived, and where setup binds the reserve is
        spent by hold cells and two routes. In run r17b the bank address pins
        read 6.2 and 7.5 ps at global route.
      - Serious
-     - Open. The reserve is to be derived from the measured change from
-       placement estimates to the routed design, and hold repair at the macro
-       pins kept within it.
-     - Global route of run r17b. A full route is open.
+     - The reserve is 45 ps, the 10 ps sign-off margin plus 35 ps for the
+       loss to global route measured in run r17b. Hold beyond a 30 ps goal is
+       no longer bought with setup: among feeds at the goal the one with
+       most setup is taken.
+     - Global route and sign-off of run r18.
    * - T4
      - The ECO margins of 8 and 12 ps rest on one standard deviation of the
        route's change measured in run r16, so about one endpoint in six ends
        below the 5 ps kept at sign-off, and a heavy tail leaves endpoints
        that no swap can reach.
      - Serious
-     - Open. In trial r17a the swaps reached +3.2 ps, short of 5 ps. The
-       margins are to be set from a measured quantile on a run with the new
-       clocking.
-     - Trial r17a (flow extraction, hold +3.2 ps). Sign-off open.
+     - The margins are now 12 and 20 ps, the 5 ps plus the loss that one
+       endpoint in a hundred exceeds (2.33 deviations, measured in run r16).
+       The quantile was not measured again on the new clocking.
+     - Sign-off of run r18 (hold at SS, TT and FF).
    * - T5
      - A scan link with no delay cell keeps about 15 ps of hold before skew
        between neighbouring leaves, and a link driven from an RVT flop has no
@@ -269,8 +270,10 @@ margin.
      - check-final bounds the skew of registers only, so nothing checks the
        chosen macro clock skew on the final database.
      - Minor
-     - Open. The macro skew is to be reported at SS and FF by check-final.
-     - Open.
+     - check-final reports every macro clock pin's arrival against the
+       register mean at SS and FF, and fails if a macro clock pin has no
+       core_clk arrival.
+     - check-final (item ``core_clk_macros``).
    * - T7
      - Each moved buffer adds a pin and a wire to an upper tree net after the
        tree is balanced, which delays every register below that net.
@@ -284,9 +287,12 @@ margin.
        so a macro that misses the reserve at the start has no later feed to
        fall back on.
      - Minor
-     - Open. The descriptor macro kept its first feed at -21.9 ps of setup in
-       run r17b.
-     - Open.
+     - Where no feed keeps the reserve, the feed with the most setup slack is
+       taken. On r16's placement the descriptor macro then moved from its
+       first feed (-21.9 ps setup, -11.2 ps hold) to one with +22.1 ps and
+       +17.4 ps. The search still only moves up from two levels above the
+       leaf driver.
+     - Tree stage of trial t18 on r16's placement.
    * - T9
      - With a feed near the root the uncommon clock path between register and
        macro is the full insertion delay, and 5% of it comes off the reserve.

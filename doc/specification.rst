@@ -1281,7 +1281,9 @@ final database.
      - final
      - Final utilization, outline and long edge, SLVT share, signal wires on
        M2 to M7 only, supply pins on M9 and straps on M8 and M9, skew and
-       insertion delay of each clock and the cfg_clk balance at SS and FF
+       insertion delay of each clock and the cfg_clk balance at SS and FF,
+       every macro clock pin clocked, with its arrival against the register
+       mean reported
    * - ``check-spares``
      - final
      - Spare area share, every row site within 25 um of a cluster, every

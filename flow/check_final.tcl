@@ -272,6 +272,35 @@ foreach clock {core_clk cfg_clk} {
       $corner $offset $limit [expr {$latest - $earliest}] $count $earliest $first $latest $last $mean]
 }
 
+# Macro clocks against the registers
+# The macros are clocked early on purpose, a stated useful skew, so their
+# arrival is reported against the register mean without a limit. A macro
+# clock pin that no core_clk edge reaches fails.
+set macro_clock_pins {}
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fake*" *]] {
+  if {[get_property $pin lib_pin_name] in $macro_clock_names} {
+    lappend macro_clock_pins $pin
+  }
+}
+set macro_offsets {}
+foreach pin $macro_clock_pins {
+  set early [get_property $pin arrival_min_rise]
+  set late  [get_property $pin arrival_max_rise]
+  set clocked [expr {"core_clk" in [lmap clock [get_property $pin clocks] { get_name $clock }]}]
+  if {$clocked && [dict exists $means core_clk]} {
+    lappend macro_offsets [expr {($early + $late) / 2 - [dict get $means core_clk]}]
+  }
+}
+set macro_offsets [lsort -real $macro_offsets]
+if {[llength $macro_offsets] && [llength $macro_offsets] == [llength $macro_clock_pins]} {
+  result 1 core_clk_macros \
+    [format "%s, %d macro clock pins %+.1f to %+.1f ps from the register mean, reported without a limit" \
+      $corner [llength $macro_offsets] [lindex $macro_offsets 0] [lindex $macro_offsets end]]
+} else {
+  result 0 core_clk_macros \
+    [format "%s, %d of %d macro clock pins with a core_clk arrival" $corner [llength $macro_offsets] [llength $macro_clock_pins]]
+}
+
 if {[dict size $means] == 2} {
   set gap [expr {[dict get $means cfg_clk] - [dict get $means core_clk]}]
   result [expr {abs($gap) <= $clock_balance_limit_ps}] clock_balance \

@@ -350,6 +350,13 @@ says    = "FAIL cfg_clk_skew"
 needs   = ["build/kva/8_final.odb"]
 
 [[fault]]
+name    = "macro_clock_open"
+build   = "openroad -no_init -exit tests/faults/macro_clock_open.tcl"
+command = "make check-final"
+says    = "FAIL core_clk_macros"
+needs   = ["build/kva/8_final.odb"]
+
+[[fault]]
 name    = "push_not_forwarded"
 patch   = "tests/faults/alloc_push_not_forwarded.patch"
 command = "make check-properties"
