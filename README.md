@@ -157,11 +157,11 @@ about 28 GB.
 | `make floorplan` | Outline, macros on the M4 track grid, pins |
 | `make pdn` | Power grid to M9 |
 | `make place` | Placement, spares, scan stitch, port buffers, repair, reports and picture |
-| `make cts` | Clock trees, a buffer per macro clock pin, cfg_clk balance, repair at SS and FF |
+| `make cts` | Clock trees, a buffer per macro clock pin and its feed point, cfg_clk balance, repair at SS and FF |
 | `make groute` | Global route and repair |
 | `make route` | Detailed route |
-| `make eco` | Repair on extracted parasitics with a 15 ps hold margin, cfg_clk balance, route again |
-| `make swap` | Threshold swaps for the last hold and slew misses, written as a list |
+| `make eco` | Repair on extracted parasitics with hold margins of 12 ps (registers) and 20 ps (macro pins), cfg_clk balance, route again |
+| `make swap` | Threshold swaps for setup under 12 ps and the last hold and slew misses, written as a list |
 | `make final` | Swaps applied, fill, final database and DEF |
 | `make gds` | GDS with the kit's cell layouts, checked against the DEF |
 | `make views` | Netlist, LEF, SPEF and Liberty (slow, typical, fast, one corner a session), SDC of each mode, spare-cell map |
@@ -173,6 +173,7 @@ about 28 GB.
 | `make a1-synth` | Synthesis of the patched RTL, for the A1 equivalence check |
 | `make a1-eco` / `make a1-gds` | The metal-only ECO on A0's final database (edit from the spares, route of the changed nets with every other wire held, corner-spacing check and mend, splice), and its GDS |
 | `make flow-ci` | Through placement and the floorplan check, as CI runs it |
+| `make timing-causes` | Hold cells by endpoint class at FF, the setup loss of the worst paths and the clock tree at SS, on the final database |
 | `make check-floorplan` | Floorplan and scan targets on the floorplan and placed databases |
 | `make check-final` | Final utilization, outline, SLVT share, layers, clock arrival, insertion and balance |
 | `make check-scan` | Shift simulation through all nine chains |
