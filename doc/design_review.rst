@@ -238,7 +238,9 @@ margin.
      - The free-list and count macros, which the A1 edits reach, keep
        145 ps of setup at every pin when their feed is chosen (the 45 ps
        reserve plus 100 ps for the A1 gates and wires).
-     - Tree stage and A1 sign-off of run r18.
+     - Run r18: the allocator macros' worst setup slack was 100.0 ps at SS
+       in sign-off (a free-list write-data pin). A1 was not built on it, so
+       the A1 side is open.
    * - T3
      - The 40 ps reserve is not derived, and where setup binds the reserve is
        spent by hold cells and two routes. In run r17b the bank address pins
@@ -248,7 +250,8 @@ margin.
        loss to global route measured in run r17b. Hold beyond a 30 ps goal is
        no longer bought with setup: among feeds at the goal the one with
        most setup is taken.
-     - Global route and sign-off of run r18.
+     - Run r18: the worst macro-pin setup slack in sign-off was 25.1 ps at
+       SS (a bank address pin), above the 10 ps margin.
    * - T4
      - The ECO margins of 8 and 12 ps rest on one standard deviation of the
        route's change measured in run r16, so about one endpoint in six ends
@@ -258,7 +261,8 @@ margin.
      - The margins are now 12 and 20 ps, the 5 ps plus the loss that one
        endpoint in a hundred exceeds (2.33 deviations, measured in run r16).
        The quantile was not measured again on the new clocking.
-     - Sign-off of run r18 (hold at SS, TT and FF).
+     - Run r18: sign-off hold +31.3 ps at SS, +18.2 ps at TT and +9.5 ps
+       at FF, above the 5 ps target.
    * - T5
      - A scan link with no delay cell keeps about 15 ps of hold before skew
        between neighbouring leaves, and a link driven from an RVT flop has no
@@ -277,11 +281,13 @@ margin.
    * - T7
      - Each moved buffer adds a pin and a wire to an upper tree net after the
        tree is balanced, which delays every register below that net.
-     - Minor
-     - The timing of the whole block is estimated again after each level of
-       the search and after the last move, and the repair that follows sees
-       the result.
-     - Tree stage of run r17b.
+     - Serious (raised from minor by run r18)
+     - Run r18 showed the effect in full: 14 buffers on nets near the root,
+       each with a wire to its macro, delayed the ungated registers by about
+       40 ps, which broke the port-register skew limit and cost setup and
+       hold cells. Each buffer now stands at the driver of its feed net.
+     - Run r18 (failure), trial t18h on r16's placement (tree stage and
+       global route). A full route with the fix is open.
    * - T8
      - The search starts two levels above the leaf driver and only moves up,
        so a macro that misses the reserve at the start has no later feed to

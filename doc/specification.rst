@@ -933,8 +933,12 @@ levels above the nearest ungated leaf driver, and then moved up the tree.
 The feed taken gives the macro the best worst hold slack at FF up to a goal
 of 30 ps, while every setup slack at its pins keeps a reserve at SS. Among
 the feeds that reach the goal, the one with the most setup slack is taken,
-because hold slack beyond the ECO's macro margin saves no cell. The macro's
-read data then also leaves earlier. The clock-tree stage prints the chosen
+because hold slack beyond the ECO's macro margin saves no cell. The buffer
+stands at the driver of its feed net and drives the wire to its macro
+itself, so that a net near the root takes one input pin and no wire across
+the block. Buffers left at their macros added that wire to the nets that
+feed the ungated registers, which then arrived about 40 ps later (run r18).
+The macro's read data then also leaves earlier. The clock-tree stage prints the chosen
 feed of every macro with its hold and setup slack.
 
 The reserves are given in the following table.

@@ -237,6 +237,19 @@ proc macro_clock_score {inst} {
   return [list $score $hold $setup]
 }
 
+# The buffer sits at the driver of its feed net, so that the upper tree net
+# takes one input pin and no wire across the block. Hung at the macro from
+# nets near the root, 14 buffers slowed the ungated registers by 40 ps.
+proc hang_macro_buffer {buffer net} {
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  set driver [net_driver $net]
+  if {$driver ne ""} {
+    lassign [[$driver getInst] getLocation] x y
+    $buffer setLocation $x $y
+  }
+}
+
 proc feed_candidates {net} {
   set nets [list $net]
   while {[set driver [net_driver $net]] ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
@@ -273,9 +286,7 @@ set tried [dict create]
 for {set level 0} {$level < $levels} {incr level} {
   dict for {buffer feed} $feeds {
     lassign $feed macro candidates
-    set input [$buffer findITerm A]
-    $input disconnect
-    $input connect [lindex $candidates [expr {min($level, [llength $candidates] - 1)}]]
+    hang_macro_buffer $buffer [lindex $candidates [expr {min($level, [llength $candidates] - 1)}]]
   }
   estimate_parasitics -placement
   dict for {buffer feed} $feeds {
@@ -294,9 +305,7 @@ dict for {buffer feed} $feeds {
       set best $level
     }
   }
-  set input [$buffer findITerm A]
-  $input disconnect
-  $input connect [lindex $candidates $best]
+  hang_macro_buffer $buffer [lindex $candidates $best]
   puts [format "macro clock %-22s level %d up %-32s hold %6.1f setup %6.1f ps (first feed %6.1f %6.1f)" \
     [$buffer getName] [expr {$best + 2}] [[lindex $candidates $best] getName] \
     {*}[lrange [lindex $scores $best] 1 2] {*}[lrange [lindex $scores 0] 1 2]]

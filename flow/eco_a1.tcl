@@ -521,18 +521,26 @@ foreach {name slack} $short {
 # so the route session never reroutes them to clear a corner spacing
 set critical_setup_ps 25
 set critical_hold_ps  12
+# A pin with no net in the timer's view (a top-level port) comes back as a
+# NULL net and is passed over, since it has no wire of its own to hold
 set critical [dict create]
+set without_net {}
 foreach {kind corner margin} [list max slow $critical_setup_ps min fast $critical_hold_ps] {
   foreach path [find_timing_paths -path_delay $kind -corner $corner -slack_max $margin \
                   -group_path_count 5000 -endpoint_path_count 4] {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       foreach net [get_nets -quiet -of_objects $pin] {
-        dict set critical [get_full_name $net] 1
+        if {$net eq "NULL"} {
+          lappend without_net [get_full_name $pin]
+        } else {
+          dict set critical [get_full_name $net] 1
+        }
       }
     }
   }
 }
+puts "eco_a1: pins on critical paths with no net of their own: [lsort -unique $without_net]"
 set channel [open $out/critical_nets.txt w]
 foreach name [lsort [dict keys $critical]] {
   puts $channel $name

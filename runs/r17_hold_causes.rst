@@ -187,7 +187,7 @@ estimates). The stage ran on r16's placed database at eight threads.
    * - Item
      - r16
      - r17b
-   * - Hold cells from the tree stage
+   * - Hold insertions reported by the tree stage (RSZ-0032)
      - 1,843
      - 406
    * - Tree stage end, setup / hold (placement estimate)
@@ -199,6 +199,13 @@ estimates). The stage ran on r16's placed database at eight threads.
    * - Global route end, setup / hold
      - -6.0 / -21.0 ps
      - -1.2 / -21.6 ps
+
+The tree stage's RSZ-0032 line counts insertion points, and one point can
+take a chain of delay cells. In r16 the two agreed, since a point took one
+cell. In run r18, with the same feed search, the tree stage reported 332
+insertions and its database held 2,299 delay cells, so the 406 above (and
+the 410 of trial r17a) are not cell counts and did not show the saving
+that they seemed to.
 
 Twenty-four of the 30 macro clock buffers moved up by one to six levels
 (the register files of the allocator to the root branch, most banks by

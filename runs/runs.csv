@@ -18,5 +18,11 @@ r15,2026-12-23,aaafa78,signoff,6.7,0.0,0.4,0,0,8684,58990,50.9,release run: A0 f
 r15-a1,2026-12-23,aaafa78,a1 signoff,6.7,0.0,0.4,0,0,8684,58990,50.9,release run: A1 on r15's A0 (7 and 22 spares; 24 corner spacings mended by patches); XOR 0 below V1; SIGNOFF PASS at kva_a1 with every own check passing
 r16,2026-12-24,b441ea4,signoff,3.5,0.0,1.8,0,0,8683,58983,50.9,release build repeated on a new machine from an empty build folder; figures equal r13's; SIGNOFF PASS at kva with every own check passing; --release passes
 r16-a1,2026-12-24,b441ea4,a1 signoff,3.5,0.0,1.8,0,0,8683,58983,50.9,A1 on r16's A0 (7 and 22 spares; 27 corner spacings mended by patches); figures equal r14's; XOR 0 below V1; SIGNOFF PASS at kva_a1 with every own check passing; --release passes
-r17a,2026-12-24,325bcb0,swap,16.3,0.0,3.2,,not run,,,,ECO margins 8/12 ps and setup swaps on r16's routed database; 410 ECO hold cells against 3973; flow extraction only; not signed off
-r17b,2026-12-24,work tree,groute,-1.2,-1.2,-21.6,0,not run,,,,macro clock feed points chosen at the tree stage on r16's placed database; 406 tree-stage hold cells against 1843
+r17a,2026-12-24,325bcb0,swap,16.3,0.0,3.2,,not run,,,,ECO margins 8/12 ps and setup swaps on r16's routed database; 410 hold insertions reported by the ECO against 3973 (insertion points not cells; see r18); flow extraction only; not signed off
+r17b,2026-12-24,work tree,groute,-1.2,-1.2,-21.6,0,not run,,,,macro clock feed points chosen at the tree stage on r16's placed database; 406 hold insertions reported by the tree stage against 1843 (insertion points not cells; see r18)
+r18,2026-12-24,ea9bfd9,signoff,1.1,0.0,9.5,0,0,8461,56806,50.4,first full build of the recovery flow; 3730 hold cells against 5908; SIGNOFF FAIL at kva (clocks: port registers 64.3 ps from the mean; faults: check-final fails clean on core_clk skew 129.8 ps); macro clock buffers at their macros loaded nets near the root; A1 ECO stopped on STA-2204
+t18,2026-12-24,work tree,cts,-0.2,,1.5,,not run,,55367,,tree stage of ea9bfd9 on r16's placement (equal to r18's); 2299 delay cells in the database against 332 insertions reported
+t18b,2026-12-24,work tree,cts,,,,,not run,,,,-balance_levels added; the builder ignores it (CTS-0132); stopped
+t18e,2026-12-24,work tree,cts,3.5,,-2.5,,not run,,,,clock gates moved onto the register tree; skew estimate 226.2 ps against 192.1; 749 hold insertions against 332; not taken
+t18g,2026-12-24,work tree,cts,-0.3,,1.5,,not run,,,,65 balance buffers in front of early clock gates; 1269 hold insertions against 332; not taken
+t18h,2026-12-24,work tree,groute,-1.2,-6.3,-20.5,0,not run,,54693,,macro clock buffers at their feed net's driver; tree stage 1345 delay cells against 2299 and skew estimate 132.9 ps against 192.1; taken into main

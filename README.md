@@ -51,16 +51,25 @@ was not found. Both runs lie within the record check's tolerance of each
 other, as checked on A0 (see the run record).
 
 The flow at main has moved on from release 1.0 toward a release with
-fewer hold cells and more timing margin, and it is not yet signed off
-(run r17, `runs/r17_hold_causes.rst`). The ECO's hold margin is now
-derived from the route's measured noise (8 ps at registers, 12 ps at macro
-pins, against 15 ps), the swap stage also closes setup to 12 ps, and the
-macros are clocked early as a stated useful skew. On r16's databases these
-took the ECO's delay cells from 3,973 to 410 and the tree stage's from
-1,843 to 406, and the flow's own extraction read setup +16.3 ps and hold
-+3.2 ps after the swaps of the ECO trial. Neither trial was routed to the
-end on one database or signed off. `make timing-causes` writes the hold
-cell and setup loss breakdown of a final database.
+fewer hold cells and more timing margin, and it is **not signed off**.
+Its first full build, run r18 at commit ea9bfd9
+(`runs/r18_recovery_build.rst`), failed A0 sign-off on two checks:
+`clocks` (port registers 64.3 ps from the mean arrival against 62.5 ps)
+and `faults` (check-final fails on the clean database, core_clk 77.5 ps
+from the mean at SS), and its A1 ECO stopped on a query error before any
+edit. Against release 1.0 it had 3,730 hold delay cells instead of 5,908,
+56,806 standard cells instead of 58,990 and +9.5 ps of hold instead of
++0.4 ps, but +1.1 ps of setup instead of +6.7 ps and 129.8 ps of core_clk
+skew instead of 93.6 ps. The cause was found: the macro clock buffers,
+moved up the tree as a stated useful skew, stood at their macros and
+loaded nets near the root with wires across the block, so the ungated
+registers arrived about 40 ps later. Each buffer now stands at the driver
+of its feed net, which on r16's placement cut the tree stage's delay cells
+from 2,299 to 1,345 and its skew estimate from 192.1 ps to 132.9 ps (trial
+t18h). That fix and a repaired A1 critical-net query are in main but have
+not been through a full build. The open items are listed in
+`signoff/pending`. `make timing-causes` writes the hold cell and setup
+loss breakdown of a final database.
 
 A rebuild of release 1.0 does not repeat exactly. Cell mirroring broke
 ties in an order set by memory addresses, so clean builds of aaafa78 land
