@@ -277,10 +277,41 @@ four ports without an error.
    eco_a1: pins on critical paths with no net of their own: axi_bready {gather_rsp_ready[0]} {gather_rsp_ready[1]} {gather_rsp_ready[3]}
    critical 274
 
+A1 on r18's A0
+==============
+
+With the query mended (``flow/eco_a1.tcl`` of the work tree, otherwise
+commit ea9bfd9), ``make signoff-kva_a1 THREADS=8`` built A1 on r18's A0
+database. The two changes took 7 and 22 spare cells, no spare for hold,
+and 14 corner spacings were mended by line-end patches. The layout XOR
+showed no difference on any of the 41 layers below V1, and equivalence,
+frozen and every A1 own check but check-final passed. Sign-off failed the
+same port-register skew as A0, and its record check, since the recorded
+figures are release 1.0's and r18's cell area differs by more than the
+tolerance.
+
+.. code-block:: text
+
+   kva_a1: SIGNOFF FAIL kva_a1 (not signed off): 28 passed; failed: clocks, record; not applicable: lock, antenna, rebuilt, levels
+   FAIL  clocks       15 of 16 items passed, 811 s
+           fail port_skew/func/SS/core_clk: 0.064327 ns (at most 0.0625), u_seq_cmd.entry[70]$_DFF_P_/CLK at 0.3224, mean 0.3868; 40 of 920 port registers over
+   FAIL  record       18 of 19 items passed, 0 s
+           fail cell_area_um2: 8460.8, recorded as 8683.9 (within 174)
+   kva_a1 check-final: FAIL
+   kva_a1 check-spares: PASS
+   kva_a1 check-scan: PASS
+   kva_a1 check-xprop: PASS
+   kva_a1 check-properties-a1: PASS
+   kva_a1 check-xor: PASS
+
+A1 read setup +1.15 ps at SS and hold +9.5 ps at FF, as A0 did. The
+``lock`` check ran as not applicable, because the clone had no lock folder
+beside it.
+
 Not done
 ========
 
-No A1 was built, no ``--release`` ran, and no views or picture of r18 were
+A1 was built only with the mended query from the work tree, no ``--release`` ran, and no views or picture of r18 were
 committed. The free-register tree was not restructured; of the three tree
 changes tried for the skew (t18b, t18e, t18g), none was taken. The fix
 t18h was judged at global route only, and the hold margins were not

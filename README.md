@@ -56,8 +56,10 @@ Its first full build, run r18 at commit ea9bfd9
 (`runs/r18_recovery_build.rst`), failed A0 sign-off on two checks:
 `clocks` (port registers 64.3 ps from the mean arrival against 62.5 ps)
 and `faults` (check-final fails on the clean database, core_clk 77.5 ps
-from the mean at SS), and its A1 ECO stopped on a query error before any
-edit. Against release 1.0 it had 3,730 hold delay cells instead of 5,908,
+from the mean at SS). Its A1 ECO first stopped on a query error, and with
+that query mended A1 was built on r18's A0 (7 and 22 spare cells, layout
+XOR zero on all 41 layers below V1, equivalence passing) and failed the
+same port-register skew. Against release 1.0 it had 3,730 hold delay cells instead of 5,908,
 56,806 standard cells instead of 58,990 and +9.5 ps of hold instead of
 +0.4 ps, but +1.1 ps of setup instead of +6.7 ps and 129.8 ps of core_clk
 skew instead of 93.6 ps. The cause was found: the macro clock buffers,
@@ -66,8 +68,8 @@ loaded nets near the root with wires across the block, so the ungated
 registers arrived about 40 ps later. Each buffer now stands at the driver
 of its feed net, which on r16's placement cut the tree stage's delay cells
 from 2,299 to 1,345 and its skew estimate from 192.1 ps to 132.9 ps (trial
-t18h). That fix and a repaired A1 critical-net query are in main but have
-not been through a full build. The open items are listed in
+t18h). That fix and the mended A1 query are in main, and the fix has not been
+through a full build. The open items are listed in
 `signoff/pending`. `make timing-causes` writes the hold cell and setup
 loss breakdown of a final database.
 
