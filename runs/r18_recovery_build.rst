@@ -256,8 +256,22 @@ On r16's placement it gave, against t18:
      - 54,693
 
 The placement estimate reads skew higher than the routed design (r18's
-tree stage read 192.1 ps where its final database read 129.8 ps), so only
-the comparison between the two columns carries. t18h was not routed.
+tree stage read 192.1 ps where its final database read 129.8 ps), so t18h
+was also routed in detail (eight threads, 0 violations) and check-final
+read on its routed database, before any ECO:
+
+.. code-block:: text
+
+   PASS core_clk_skew  SS, 56.0 ps from the mean at most, limit 62.5 ps; skew 96.5 ps over 9448 registers, insertion delay 309.8 ps (g_lane[6].u_lane.cache_key[5]$_DFF_P_/CLK) to 406.3 ps (u_cfg.counter[270]$_SDFF_PN0_/CLK), mean 365.8 ps
+   PASS core_clk_skew  FF, 36.5 ps from the mean at most, limit 62.5 ps; skew 71.6 ps over 9448 registers
+   PASS core_clk_macros SS, 30 macro clock pins -181.2 to +0.7 ps from the register mean, reported without a limit
+   PASS clock_balance  SS, mean insertion delay cfg_clk 392.1 ps, core_clk 365.8 ps, +26.3 ps apart, limit 30 ps
+
+The register mean came back from 386.7 ps (r18) to 365.8 ps and the
+largest offset from it to 56.0 ps, inside the 62.5 ps limit, so the fix
+removes the cause of r18's failures at the routed stage. The skew of
+96.5 ps is still above release 1.0's 93.6 ps, and the ECO, the swaps and
+sign-off have not run on it.
 
 A1 ECO stopped
 ==============
@@ -314,5 +328,5 @@ Not done
 A1 was built only with the mended query from the work tree, no ``--release`` ran, and no views or picture of r18 were
 committed. The free-register tree was not restructured; of the three tree
 changes tried for the skew (t18b, t18e, t18g), none was taken. The fix
-t18h was judged at global route only, and the hold margins were not
-measured again on the new clocking.
+t18h was routed but not taken through the ECO, the swaps or sign-off, and
+the hold margins were not measured again on the new clocking.

@@ -25,4 +25,4 @@ t18,2026-12-24,work tree,cts,-0.2,,1.5,,not run,,55367,,tree stage of ea9bfd9 on
 t18b,2026-12-24,work tree,cts,,,,,not run,,,,-balance_levels added; the builder ignores it (CTS-0132); stopped
 t18e,2026-12-24,work tree,cts,3.5,,-2.5,,not run,,,,clock gates moved onto the register tree; skew estimate 226.2 ps against 192.1; 749 hold insertions against 332; not taken
 t18g,2026-12-24,work tree,cts,-0.3,,1.5,,not run,,,,65 balance buffers in front of early clock gates; 1269 hold insertions against 332; not taken
-t18h,2026-12-24,work tree,groute,-1.2,-6.3,-20.5,0,not run,,54693,,macro clock buffers at their feed net's driver; tree stage 1345 delay cells against 2299 and skew estimate 132.9 ps against 192.1; taken into main
+t18h,2026-12-24,work tree,route,-1.2,-6.3,-20.5,0,0,,54693,,macro clock buffers at their feed net's driver; tree stage 1345 delay cells against 2299 and skew estimate 132.9 ps against 192.1; taken into main; routed (0 violations) before the ECO check-final read core_clk skew 96.5 ps and 56.0 ps from the mean at SS (limit 62.5); timing figures are global route

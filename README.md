@@ -68,8 +68,9 @@ loaded nets near the root with wires across the block, so the ungated
 registers arrived about 40 ps later. Each buffer now stands at the driver
 of its feed net, which on r16's placement cut the tree stage's delay cells
 from 2,299 to 1,345 and its skew estimate from 192.1 ps to 132.9 ps (trial
-t18h). That fix and the mended A1 query are in main, and the fix has not been
-through a full build. The open items are listed in
+t18h). Routed in detail, t18h held every register within 56.0 ps of the
+mean at SS (limit 62.5 ps) with 96.5 ps of skew. That fix and the mended A1
+query are in main, and the fix has not been through the ECO or sign-off. The open items are listed in
 `signoff/pending`. `make timing-causes` writes the hold cell and setup
 loss breakdown of a final database.
 
