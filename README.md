@@ -23,7 +23,7 @@ AXI4-Lite, clock and scan pins on the north edge.
 
 ## Status
 
-Both revisions are **signed off**. **Release 1.0 is commit aaafa78**,
+Release 1.0 is **signed off** at both revisions. **Release 1.0 is commit aaafa78**,
 which run r15 built. Run r15 rebuilt A0 from an empty build folder in
 a fresh clone and built A1 on it with `make signoff-kva` and `make
 signoff-kva_a1`, the two halves of `make signoff`. It gave SIGNOFF PASS
@@ -59,8 +59,8 @@ and `faults` (check-final fails on the clean database, core_clk 77.5 ps
 from the mean at SS). Its A1 ECO first stopped on a query error, and with
 that query mended A1 was built on r18's A0 (7 and 22 spare cells, layout
 XOR zero on all 41 layers below V1, equivalence passing) and failed the
-same port-register skew. Against release 1.0 it had 3,730 hold delay cells instead of 5,908,
-56,806 standard cells instead of 58,990 and +9.5 ps of hold instead of
+same port-register skew. Against release 1.0 it had 3,730 hold delay
+cells instead of 5,908, 56,806 standard cells instead of 58,990 and +9.5 ps of hold instead of
 +0.4 ps, but +1.1 ps of setup instead of +6.7 ps and 129.8 ps of core_clk
 skew instead of 93.6 ps. The cause was found: the macro clock buffers,
 moved up the tree as a stated useful skew, stood at their macros and
@@ -70,8 +70,8 @@ of its feed net, which on r16's placement cut the tree stage's delay cells
 from 2,299 to 1,345 and its skew estimate from 192.1 ps to 132.9 ps (trial
 t18h). Routed in detail, t18h held every register within 56.0 ps of the
 mean at SS (limit 62.5 ps) with 96.5 ps of skew. That fix and the mended A1
-query are in main, and the fix has not been through the ECO or sign-off. The open items are listed in
-`signoff/pending`. `make timing-causes` writes the hold cell and setup
+query are in main, and the fix has not been through the ECO or sign-off.
+Release 1.1 is not built. The open items are listed in `signoff/pending`. `make timing-causes` writes the hold cell and setup
 loss breakdown of a final database.
 
 A rebuild of release 1.0 does not repeat exactly. Cell mirroring broke
