@@ -239,8 +239,9 @@ margin.
        145 ps of setup at every pin when their feed is chosen (the 45 ps
        reserve plus 100 ps for the A1 gates and wires).
      - Run r18: the allocator macros' worst setup slack was 100.0 ps at SS
-       in sign-off (a free-list write-data pin). A1 was not built on it, so
-       the A1 side is open.
+       in sign-off (a free-list write-data pin). A1 built on it passed the
+       slack check (worst setup +1.15 ps, a port path), and its sign-off
+       failed only on port-register skew and the record.
    * - T3
      - The 40 ps reserve is not derived, and where setup binds the reserve is
        spent by hold cells and two routes. In run r17b the bank address pins
