@@ -1287,7 +1287,9 @@ final database.
        M2 to M7 only, supply pins on M9 and straps on M8 and M9, skew and
        insertion delay of each clock and the cfg_clk balance at SS and FF,
        every macro clock pin clocked, with its arrival against the register
-       mean reported
+       mean reported, and its slew within the range that the macro's view
+       is characterized for (the library's default maximum transition,
+       227 ps)
    * - ``check-spares``
      - final
      - Spare area share, every row site within 25 um of a cluster, every

@@ -301,6 +301,46 @@ if {[llength $macro_offsets] && [llength $macro_offsets] == [llength $macro_cloc
     [format "%s, %d of %d macro clock pins with a core_clk arrival" $corner [llength $macro_offsets] [llength $macro_clock_pins]]
 }
 
+# Macro clock slew
+# The macro views are characterized up to their library's default maximum
+# transition, and sign-off's clock-pin slew limit covers registers only, so
+# each macro clock pin is held to the range of its own view.
+set slew_limits {}
+foreach name $macro_names {
+  set liberty [file join $lib_dir $name.lib]
+  set text [read [set channel [open $liberty]]]
+  close $channel
+  if {[regexp {default_max_transition\s*:\s*([0-9.]+)} $text -> limit_ns]} {
+    dict set slew_limits $name [expr {$limit_ns * 1000.0}]
+  }
+}
+set slew_over {}
+set slew_worst {}
+set slew_read 0
+foreach pin $macro_clock_pins {
+  set cell [get_property [$pin instance] ref_name]
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || ![dict exists $slew_limits $cell]} {
+    continue
+  }
+  incr slew_read
+  set limit [dict get $slew_limits $cell]
+  if {$slew_worst eq "" || $slew > [lindex $slew_worst 0]} {
+    set slew_worst [list $slew [get_full_name $pin] $limit]
+  }
+  if {$slew > $limit} {
+    lappend slew_over [format "%s %.1f ps" [get_full_name $pin] $slew]
+  }
+}
+if {$slew_read > 0 && $slew_read == [llength $macro_clock_pins]} {
+  result [expr {[llength $slew_over] == 0}] macro_clock_slew \
+    [format "%s, %d macro clock pins, worst %.1f ps at %s, limit %.1f ps; %d over %s" \
+      $corner $slew_read {*}$slew_worst [llength $slew_over] [lrange $slew_over 0 3]]
+} else {
+  result 0 macro_clock_slew \
+    [format "%s, slew read at %d of %d macro clock pins" $corner $slew_read [llength $macro_clock_pins]]
+}
+
 if {[dict size $means] == 2} {
   set gap [expr {[dict get $means cfg_clk] - [dict get $means core_clk]}]
   result [expr {abs($gap) <= $clock_balance_limit_ps}] clock_balance \
