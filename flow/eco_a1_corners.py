@@ -21,6 +21,12 @@ keeps the spacing, end-of-line and keep-out rules of M2 and M3. What
 cannot be mended so is written to corner_violations.txt: a held net
 beside a new wire is then rerouted in the next pass (extra_nets.txt), and
 a new wire keeps out of a corner that must stay (corner_keepouts.txt).
+
+A piece of the route set's metal under the layer's minimum area is
+lengthened along the layer's direction, with the same rules. The router
+reaches a kept A0 via through its M2 enclosure, which it takes as a pin,
+so a V2 via dropped straight onto it leaves an M2 piece of two via
+enclosures (504 nm2) that the router does not count.
 """
 import math
 import os
@@ -36,6 +42,7 @@ END_TO_END = 31   # ENDTOEND of the end-of-line spacing
 KEEPOUT = (12.5, 31)  # EOLKEEPOUT sideways and forward extension, corners only
 OVERLAP = 4       # how far an extended end passes the held end
 VERTICAL = {"M2": False, "M3": True}
+MIN_AREA = {"M2": 666, "M3": 666}  # AREA of M2 and M3, in nm2
 
 
 def convex_corners(polygon):
@@ -69,6 +76,7 @@ class Layout:
         self.boxes = {}
         self.kinds = {}
         self.fixed = set()
+        self.stubs = set()
         with open(path) as handle:
             for number, line in enumerate(handle, 1):
                 fields = line.split()
@@ -80,6 +88,7 @@ class Layout:
                     sys.exit(f"eco_a1_corners: {path}:{number}: layer {layer} is not checked")
                 self.kinds[net] = "R" if kind in "RS" else kind
                 if kind == "S":
+                    self.stubs.add((net, layer, box))
                     self.fixed.update((net, layer, x, y) for x in (box[0], box[2]) for y in (box[1], box[3]))
                 self.boxes.setdefault((net, layer), []).append(box)
         self.grid = {}
@@ -184,9 +193,12 @@ def extension(layout, layer, net, corner, other_corner):
         forward = (x1, y0, x1 + END_TO_END, y1) if sx > 0 else (x0 - END_TO_END, y0, x0, y1)
         keepouts = [(forward[0], y0 - KEEPOUT[0], forward[2], y0), (forward[0], y1, forward[2], y1 + KEEPOUT[0])]
     patch = (x0, y0, x1, y1)
+    return patch if clear(layout, layer, net, patch, [forward] + keepouts) else None
 
-    # Spacing to every other net's shape, end-to-end spacing ahead, and the
-    # end-of-line keep-out's corners
+
+def clear(layout, layer, net, patch, areas):
+    """Whether a patch keeps the spacing to every other net's shape and
+    leaves the given end-to-end and keep-out areas empty."""
     window = (patch[0] - 100, patch[1] - 100, patch[2] + 100, patch[3] + 100)
     for other in layout.near(layer, window):
         if other == net:
@@ -195,13 +207,58 @@ def extension(layout, layer, net, corner, other_corner):
             gx = max(box[0] - patch[2], patch[0] - box[2])
             gy = max(box[1] - patch[3], patch[1] - box[3])
             if gx < 0 and gy < 0:
-                return None
+                return False
             if (gx < 0 or gy < 0) and max(gx, gy) < MIN_SPACE:
-                return None
-            for area in [forward] + keepouts:
+                return False
+            for area in areas:
                 if box[0] < area[2] and box[2] > area[0] and box[1] < area[3] and box[3] > area[1]:
-                    return None
-    return patch
+                    return False
+    return True
+
+
+def lengthening(layout, layer, net, box, area):
+    """A patch that lengthens a piece of metal along the layer's direction
+    to the minimum area, at both ends or at one, or None."""
+    x0, y0, x1, y1 = box
+    vertical = VERTICAL[layer]
+    width = (x1 - x0) if vertical else (y1 - y0)
+    length = (y1 - y0) if vertical else (x1 - x0)
+    needed = -(-(MIN_AREA[layer] - area) // width) + 2
+    for low in (needed // 2, 0, needed):
+        high = needed - low
+        if vertical:
+            patch = (x0, y0 - low, x1, y1 + high)
+            ends = [(x0, patch[3], x1, patch[3] + END_TO_END), (x0, patch[1] - END_TO_END, x1, patch[1])]
+        else:
+            patch = (x0 - low, y0, x1 + high, y1)
+            ends = [(patch[2], y0, patch[2] + END_TO_END, y1), (patch[0] - END_TO_END, y0, patch[0], y1)]
+        if length + needed > 0 and clear(layout, layer, net, patch, ends):
+            return patch
+    return None
+
+
+def small_pieces(layout):
+    """Pieces of the route set's metal on a kept A0 via and under the
+    minimum area, each as (net, layer, bounding box, area). The router
+    meets the minimum area elsewhere with patches of its own, which this
+    file does not list."""
+    pieces = []
+    for (net, layer), boxes in sorted(layout.boxes.items()):
+        if layout.kinds[net] != "R":
+            continue
+        stubs = [box for stub_net, stub_layer, box in layout.stubs if (stub_net, stub_layer) == (net, layer)]
+        if not stubs:
+            continue
+        region = kdb.Region()
+        for box in boxes:
+            region.insert(kdb.Box(*box))
+        for polygon in region.merged().each():
+            if polygon.area() >= MIN_AREA[layer]:
+                continue
+            if any(polygon.bbox().contains(kdb.Point(box[0], box[1])) for box in stubs):
+                bbox = polygon.bbox()
+                pieces.append((net, layer, (bbox.left, bbox.bottom, bbox.right, bbox.top), polygon.area()))
+    return pieces
 
 
 def main():
@@ -210,8 +267,19 @@ def main():
     folder = sys.argv[1]
     layout = Layout(os.path.join(folder, "corner_shapes.txt"))
 
-    # Line ends of the route set extended, until nothing more can be mended
+    # Pieces under the minimum area lengthened
     patches = []
+    short = []
+    for net, layer, box, area in small_pieces(layout):
+        patch = lengthening(layout, layer, net, box, area)
+        if patch:
+            layout.add(net, layer, patch)
+            patches.append((net, layer) + patch)
+        else:
+            short.append(f"{layer} {net} {area} nm2 at {box[0] / 1000:.3f} {box[1] / 1000:.3f} um, not mended")
+    area_patches = len(patches)
+
+    # Line ends of the route set extended, until nothing more can be mended
     found = violations(layout)
     first_count = len(found)
     for _ in range(4):
@@ -263,12 +331,13 @@ def main():
         handle.writelines(line + "\n" for line in keepouts)
     for patch in patches:
         print("eco_a1_corners: patch", " ".join(map(str, patch)))
-    for line in lines:
+    for line in short + lines:
         print("eco_a1_corners:", line)
-    print(f"eco_a1_corners: {first_count} corner spacing violations, {len(patches)} mended by line-end patches, "
+    print(f"eco_a1_corners: {area_patches} pieces lengthened to the minimum area, {len(short)} not; "
+          f"{first_count} corner spacing violations, {len(patches) - area_patches} mended by line-end patches, "
           f"{len(lines)} left: {len(extra)} held nets to reroute, {len(keepouts)} keep-outs, "
           f"{unmendable} with both corners held")
-    if unmendable:
+    if unmendable or short:
         sys.exit(1)
 
 
