@@ -287,8 +287,11 @@ margin.
        each with a wire to its macro, delayed the ungated registers by about
        40 ps, which broke the port-register skew limit and cost setup and
        hold cells. Each buffer now stands at the driver of its feed net.
-     - Run r18 (failure), trial t18h on r16's placement (tree stage and
-       global route). A full route with the fix is open.
+       Run r19 met the limit (57.3 ps) with that fix, but the buffers then
+       drive wires of up to 160 um, and two of them, routed on M2 and M3,
+       reach 358 ps of slew at their macro clock pins.
+     - Run r18 (failure), run r19 (port skew passes; macro clock slew
+       fails check-final item ``macro_clock_slew``).
    * - T8
      - The search starts two levels above the leaf driver and only moves up,
        so a macro that misses the reserve at the start has no later feed to

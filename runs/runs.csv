@@ -26,3 +26,6 @@ t18b,2026-12-24,work tree,cts,,,,,not run,,,,-balance_levels added; the builder 
 t18e,2026-12-24,work tree,cts,3.5,,-2.5,,not run,,,,clock gates moved onto the register tree; skew estimate 226.2 ps against 192.1; 749 hold insertions against 332; not taken
 t18g,2026-12-24,work tree,cts,-0.3,,1.5,,not run,,,,65 balance buffers in front of early clock gates; 1269 hold insertions against 332; not taken
 t18h,2026-12-24,work tree,route,-1.2,-6.3,-20.5,0,0,,54693,,macro clock buffers at their feed net's driver; tree stage 1345 delay cells against 2299 and skew estimate 132.9 ps against 192.1; taken into main; routed (0 violations) before the ECO check-final read core_clk skew 96.5 ps and 56.0 ps from the mean at SS (limit 62.5); timing figures are global route
+r19,2026-12-25,2ac8fe8,signoff,17.6,0.0,10.5,0,0,8385,56062,50.2,second full build of the recovery flow; every A0 check passes but four stale pending rows; 2991 hold cells; skew 96.7 ps; power 17.06 mW; macro clock pins up to 358 ps slew (new check-final item fails); A1 routing fails one M2 minimum area at a kept A0 via
+t19a,2026-12-25,work tree,groute,8.6,0.0,-12.4,0,not run,,,,global route with -resistance_aware on r19's tree; clock nets with guides below M4 442 to 1; 1902 delay cells against 1621
+t19b,2026-12-25,work tree,cts,13.1,,0.4,,not run,,,,macro clock buffer at the feed net's pin nearest its macro; macro clock wire estimate 2959 to 2614 um; 1362 delay cells against 1345; not taken

@@ -52,35 +52,33 @@ other, as checked on A0 (see the run record).
 
 The flow at main has moved on from release 1.0 toward a release with
 fewer hold cells and more timing margin, and it is **not signed off**.
-Its first full build, run r18 at commit ea9bfd9
-(`runs/r18_recovery_build.rst`), failed A0 sign-off on two checks:
-`clocks` (port registers 64.3 ps from the mean arrival against 62.5 ps)
-and `faults` (check-final fails on the clean database, core_clk 77.5 ps
-from the mean at SS). Its A1 ECO first stopped on a query error, and with
-that query mended A1 was built on r18's A0 (7 and 22 spare cells, layout
-XOR zero on all 41 layers below V1, equivalence passing) and failed the
-same port-register skew. Against release 1.0 it had 3,730 hold delay
-cells instead of 5,908, 56,806 standard cells instead of 58,990 and +9.5 ps of hold instead of
-+0.4 ps, but +1.1 ps of setup instead of +6.7 ps and 129.8 ps of core_clk
-skew instead of 93.6 ps. The cause was found: the macro clock buffers,
-moved up the tree as a stated useful skew, stood at their macros and
-loaded nets near the root with wires across the block, so the ungated
-registers arrived about 40 ps later. Each buffer now stands at the driver
-of its feed net, which on r16's placement cut the tree stage's delay cells
-from 2,299 to 1,345 and its skew estimate from 192.1 ps to 132.9 ps (trial
-t18h). Routed in detail, t18h held every register within 56.0 ps of the
-mean at SS (limit 62.5 ps) with 96.5 ps of skew. That fix and the mended A1
-query are in main, and the fix has not been through the ECO or sign-off.
-Release 1.1 is not built. The open items are listed in `signoff/pending`. `make timing-causes` writes the hold cell and setup
-loss breakdown of a final database.
+Its second full build, run r19 at commit 2ac8fe8
+(`runs/r19_clean_build.rst`), passed every sign-off check and every own
+check at A0, with setup +17.6 ps at SS, hold +10.5 ps at FF, 2,991 hold
+delay cells and 56,062 standard cells. It was not released. Its A1 failed
+one routing item (an M2 piece under the minimum area where the A1 route
+met a kept A0 via), now mended in the A1 corner pass. Three release targets
+were missed (2,991 hold cells against at most 2,950, 96.7 ps of core_clk
+skew against 93.6 ps, and 17.06 mW of clock, sequential and combinational
+power against 16.95 mW), and a probe found the macro clock buffers, which
+stand at their feed drivers, driving wires of up to 160 um, two of them on
+M2 and M3 at up to 358 ps of slew at SS. check-final now holds every macro
+clock pin to the 227 ps that the macro view is characterized for, and
+fails r19's database. The first full build, run r18
+(`runs/r18_recovery_build.rst`), failed on the port-register skew that
+the buffers caused where they first stood, at their macros. The open
+items are listed in `signoff/pending`. `make timing-causes` writes the
+hold cell and setup loss breakdown of a final database.
 
 A rebuild of release 1.0 does not repeat exactly. Cell mirroring broke
 ties in an order set by memory addresses, so clean builds of aaafa78 land
 on one of at least two layouts (r13 and r16 against r15). Mirroring now
 runs in a process of its own, and two clean builds at main were byte-equal
-through global route on one machine, and a third through placement. The stages after it were not repeated
-with that change, and a different memory allocator in the tool's process
-was seen to pick other ties.
+through global route on one machine, and a third through placement. Run
+r19's tree-stage and routed databases were byte-equal to those of a trial
+on r16's placement, whose tree stage ran at four threads instead of eight.
+A different memory allocator in the tool's process was seen to pick other
+ties.
 
 The targets against the measured results are given in the following table.
 Sign-off figures are on extracted parasitics at the SS, TT and FF corners,
@@ -187,7 +185,7 @@ about 28 GB.
 | `make flow-ci` | Through placement and the floorplan check, as CI runs it |
 | `make timing-causes` | Hold cells by endpoint class at FF, the setup loss of the worst paths and the clock tree at SS, on the final database |
 | `make check-floorplan` | Floorplan and scan targets on the floorplan and placed databases |
-| `make check-final` | Final utilization, outline, SLVT share, layers, clock arrival, insertion and balance |
+| `make check-final` | Final utilization, outline, SLVT share, layers, clock arrival, insertion and balance, macro clock slew |
 | `make check-scan` | Shift simulation through all nine chains |
 | `make check-xprop` | Four-state reset simulation, every control output known |
 | `make check-spares` | Spare area, coverage and clock leaves; writes the spare-cell map |
