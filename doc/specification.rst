@@ -913,7 +913,8 @@ Clock trees
 
 Both trees are rooted at their north pins, built from a BUFx24 root buffer
 and BUFx12 buffers, and routed on M4 to M7. They are estimated with M5 wire
-parasitics while they are built. Each clock gate starts a branch of its
+parasitics while they are built. Global route runs in its resistance-aware
+mode, since the default mode leaves clock nets partly on M2 and M3. Each clock gate starts a branch of its
 own, and the tree builder balances the gated branches against the free
 tree.
 

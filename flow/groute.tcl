@@ -29,11 +29,14 @@ unset_dont_use [get_lib_cells [lmap cell $hold_delay_cells { string cat */ $cell
 # ============================================================================
 # Global route
 # ============================================================================
-# Signals stay on M2 to M7, and the clock nets on M4 to M7
+# Signals stay on M2 to M7, and the clock nets on M4 to M7. Only the
+# resistance-aware router keeps clock nets to their layers: without it 442
+# of 1,379 clock nets ran partly on M2 and M3, macro clock wires of 160 um
+# among them.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 
-global_route \
+global_route -resistance_aware \
   -congestion_iterations 50 \
   -congestion_report_file $reports/groute_congestion.rpt \
   -verbose
