@@ -65,7 +65,27 @@ metal on a kept via that is under the minimum area, with the spacing,
 end-to-end and keep-out rules that its line-end patches keep, and fails
 where it cannot. Run on r19's last route pass it found this piece alone
 and lengthened it to 39 by 18 nm. A1 setup was +17.5 ps at SS and hold
-+10.5 ps at FF. A1 has not yet been rebuilt with the mended pass.
++10.5 ps at FF.
+
+A1 was then built again on r19's A0 in the same clone, with the mended
+corner pass, the new check-final item and the pending rows of commit
+0eccd59 copied in (``make signoff-kva_a1 THREADS=8``). The pass lengthened
+the one piece, and the routing check passed on the new layout. Sign-off
+failed only on the row kept for that item, which is removed, and
+check-final failed its new macro clock slew item, as on A0.
+
+.. code-block:: text
+
+   pass 1: eco_a1_corners: 1 pieces lengthened to the minimum area, 0 not; 23 corner spacing violations, 23 mended by line-end patches, 0 left: 0 held nets to reroute, 0 keep-outs, 0 with both corners held
+   kva_a1: SIGNOFF FAIL kva_a1 (not signed off): 29 passed; failed: routing; not applicable: lock, antenna, rebuilt, levels
+   FAIL  routing      6 of 7 items passed, 669 s
+           fail pending/rules/Min_Area/M2: nothing fails under the pending row kva_a1:routing:rules/Min_Area/M2: remove the row
+   FAIL macro_clock_slew  SS, 30 macro clock pins, worst 358.3 ps at u_alloc.g_list[0].u_list.u_macro/rclk, limit 227.0 ps; 7 over
+   kva_a1 check-spares: PASS
+   kva_a1 check-scan: PASS
+   kva_a1 check-xprop: PASS
+   kva_a1 check-properties-a1: PASS
+   kva_a1 check-xor: PASS
 
 Figures against release 1.0
 ===========================
@@ -243,7 +263,10 @@ stage's hold got worse, and the change was not taken.
 t19a routed the same tree with ``-resistance_aware``. The clock nets went
 to M4 to M7 (the macro clock nets to M6 and M7), and global route gained
 9.8 ps of setup and 8.1 ps of hold, at the cost of 281 more delay cells at
-that stage. It has not been routed in detail.
+that stage. Its detailed route, at six threads beside the A1 sign-off,
+was stopped by the out-of-memory killer at 28.9 GB in its second pass
+(the first pass left 15,992 violations against r19's 19,120). It was
+judged at global route and taken into the flow (``flow/groute.tcl``).
 
 Not done
 ========
