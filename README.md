@@ -57,7 +57,8 @@ Its second full build, run r19 at commit 2ac8fe8
 check at A0, with setup +17.6 ps at SS, hold +10.5 ps at FF, 2,991 hold
 delay cells and 56,062 standard cells. It was not released. Its A1 failed
 one routing item (an M2 piece under the minimum area where the A1 route
-met a kept A0 via), now mended in the A1 corner pass. Three release targets
+met a kept A0 via). The A1 corner pass now lengthens such pieces, and A1
+built again on r19's A0 with it passed the routing check. Three release targets
 were missed (2,991 hold cells against at most 2,950, 96.7 ps of core_clk
 skew against 93.6 ps, and 17.06 mW of clock, sequential and combinational
 power against 16.95 mW), and a probe found the macro clock buffers, which
