@@ -268,6 +268,25 @@ was stopped by the out-of-memory killer at 28.9 GB in its second pass
 (the first pass left 15,992 violations against r19's 19,120). It was
 judged at global route and taken into the flow (``flow/groute.tcl``).
 
+Routed again alone at eight threads, t19a ended with 0 violations. Its
+clock wire on M2 and M3 fell from 14,801 um to 5,135 um of 26,016 um (the
+rest of it reaches register pins), and on the macro clock nets from
+1,073 um to 6 um. check-final on the routed database, before any ECO,
+is given below against r19's routed database (trial t18h, equal to it).
+
+.. code-block:: text
+
+   PASS core_clk_skew     SS, 60.1 ps from the mean at most, limit 62.5 ps; skew 100.0 ps over 9448 registers, insertion delay 316.1 ps to 416.1 ps, mean 376.2 ps
+   PASS macro_clock_slew  SS, 30 macro clock pins, worst 206.0 ps at u_alloc.g_count[0].u_count.u_macro/wclk, limit 227.0 ps; 0 over
+   PASS clock_balance     SS, mean insertion delay cfg_clk 393.2 ps, core_clk 376.2 ps, +17.0 ps apart, limit 30 ps
+
+The macro clock slew now passes, with 21 ps to spare. The core_clk tree
+came out later and wider than on r19 (mean 376.2 ps against 365.8 ps,
+skew 100.0 ps against 96.5 ps, registers 60.1 ps from the mean against
+56.0 ps of the 62.5 ps limit), so the port-register skew that sign-off
+limits has less room, and the ECO, the swaps and sign-off have not run on
+it.
+
 Not done
 ========
 

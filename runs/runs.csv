@@ -27,6 +27,6 @@ t18e,2026-12-24,work tree,cts,3.5,,-2.5,,not run,,,,clock gates moved onto the r
 t18g,2026-12-24,work tree,cts,-0.3,,1.5,,not run,,,,65 balance buffers in front of early clock gates; 1269 hold insertions against 332; not taken
 t18h,2026-12-24,work tree,route,-1.2,-6.3,-20.5,0,0,,54693,,macro clock buffers at their feed net's driver; tree stage 1345 delay cells against 2299 and skew estimate 132.9 ps against 192.1; taken into main; routed (0 violations) before the ECO check-final read core_clk skew 96.5 ps and 56.0 ps from the mean at SS (limit 62.5); timing figures are global route
 r19,2026-12-25,2ac8fe8,signoff,17.6,0.0,10.5,0,0,8385,56062,50.2,second full build of the recovery flow; every A0 check passes but four stale pending rows; 2991 hold cells; skew 96.7 ps; power 17.06 mW; macro clock pins up to 358 ps slew (new check-final item fails); A1 routing fails one M2 minimum area at a kept A0 via
-t19a,2026-12-25,work tree,groute,8.6,0.0,-12.4,0,not run,,,,global route with -resistance_aware on r19's tree; clock nets with guides below M4 442 to 1; 1902 delay cells against 1621; taken into main; detailed route stopped by the out-of-memory killer
+t19a,2026-12-25,work tree,groute,8.6,0.0,-12.4,0,not run,,,,global route with -resistance_aware on r19's tree; clock nets with guides below M4 442 to 1; 1902 delay cells against 1621; taken into main; detailed route beside the A1 sign-off stopped by the out-of-memory killer; routed again alone with 0 violations: before the ECO core_clk skew 100.0 ps and 60.1 ps from the mean at SS (limit 62.5), macro clock slew 206.0 ps (limit 227)
 t19b,2026-12-25,work tree,cts,13.1,,0.4,,not run,,,,macro clock buffer at the feed net's pin nearest its macro; macro clock wire estimate 2959 to 2614 um; 1362 delay cells against 1345; not taken
 r19a,2026-12-25,0eccd59 files in r19's clone,signoff,17.5,0.0,10.5,0,0,8385,,50.2,A1 rebuilt on r19's A0 with the minimum-area pass; routing passes; sign-off fails only on its own stale pending row; check-final fails macro clock slew (358.3 ps) as on A0; XOR zero below V1

@@ -65,7 +65,11 @@ power against 16.95 mW), and a probe found the macro clock buffers, which
 stand at their feed drivers, driving wires of up to 160 um, two of them on
 M2 and M3 at up to 358 ps of slew at SS. check-final now holds every macro
 clock pin to the 227 ps that the macro view is characterized for, and
-fails r19's database. The first full build, run r18
+fails r19's database. Global route now runs in its resistance-aware mode,
+which keeps the clock nets on M4 to M7. On r19's tree, routed in detail
+before the ECO, that brought the worst macro clock slew to 206 ps, with
+the registers 60.1 ps from the core_clk mean against the 62.5 ps limit
+(trial t19a), and no full build has run with it yet. The first full build, run r18
 (`runs/r18_recovery_build.rst`), failed on the port-register skew that
 the buffers caused where they first stood, at their macros. The open
 items are listed in `signoff/pending`. `make timing-causes` writes the
