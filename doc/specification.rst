@@ -1191,13 +1191,15 @@ Its twelve runs are given in the following table.
        released, copy fields
    * - ``+test=exhaust``
      - Pool exhaustion, parking, BUSY and CANCELLED, four refused appends with
-       a release still accepted, refill and retry
+       a release still accepted, refill and retry, a fenced parked append
+       retried while forks and releases keep both engines busy
    * - ``+test=counts``
      - A page at 256 references, release orders, return to the pool on the
        last reference
    * - ``+test=order``
      - Fork followed by an append to the child, fences, RANGE, STATE and
-       OPCODE, free level of the first completion after reset
+       OPCODE, free level of the first completion after reset, CANCELLED
+       ahead of the release's OK while completions are held
    * - ``+test=axi``
      - Every register, strobes, SLVERR, exact counters under back-to-back
        events, write channel orders
@@ -1210,6 +1212,14 @@ Its twelve runs are given in the following table.
    * - ``+test=reset_both``
      - Both resets at minimum length, alone and together, from a random
        state, in each core_clk phase of cfg_clk and during a crossing write
+
+The sign-off command accepts at most twelve runs, so later tests join one
+of them. Three can also be run alone. ``+test=parked_fence`` is the fenced
+retry of the exhaust run, and ``+test=cancel_order`` the CANCELLED order of
+the order run. ``+test=low_fence`` exists in the A1 bench only, where the
+exhaust run ends with it. It checks that a fenced append of a running
+sequence, parked beside appends to empty sequences, takes the pages that a
+release frees while the low flag is set, within 2,000 cycles.
 
 The workload run measures the throughput and latency goals in steady state
 and prints the lines in the following table.

@@ -12,7 +12,7 @@ diff -ruN a/model/kva_ref_pkg.sv b/model/kva_ref_pkg.sv
  
    localparam int OP_APPEND  = 1;
    localparam int OP_FORK    = 2;
-@@ -172,6 +173,7 @@
+@@ -173,6 +174,7 @@
      kva_ref_page    owner[PAGES];
      int             live_pages;
      int             page_serial;
@@ -20,7 +20,7 @@ diff -ruN a/model/kva_ref_pkg.sv b/model/kva_ref_pkg.sv
  
      // Commands
      kva_ref_command inflight[$];
-@@ -188,6 +190,11 @@
+@@ -189,6 +191,11 @@
      longint         refusals;
      longint         completions;
  
@@ -32,7 +32,7 @@ diff -ruN a/model/kva_ref_pkg.sv b/model/kva_ref_pkg.sv
      function new();
        reset();
      endfunction
-@@ -216,6 +223,7 @@
+@@ -217,6 +224,7 @@
        copies             = 0;
        refusals           = 0;
        completions        = 0;
@@ -40,7 +40,7 @@ diff -ruN a/model/kva_ref_pkg.sv b/model/kva_ref_pkg.sv
      endfunction
  
      function int free_count();
-@@ -230,6 +238,24 @@
+@@ -231,6 +239,24 @@
        return parked_list.size();
      endfunction
  
@@ -65,7 +65,7 @@ diff -ruN a/model/kva_ref_pkg.sv b/model/kva_ref_pkg.sv
      // ------------------------------------------------------------------------
      // Pages
      // ------------------------------------------------------------------------
-@@ -381,7 +407,10 @@
+@@ -382,7 +408,10 @@
      endfunction
  
      // Continues an append: copy-on-write first, then one page per new block.
@@ -77,7 +77,7 @@ diff -ruN a/model/kva_ref_pkg.sv b/model/kva_ref_pkg.sv
      function void grow(kva_ref_command command, longint cycle);
        int sequence_id = command.sequence_id;
        if (command.cow_needed && !command.cow_done) begin
-@@ -405,6 +434,15 @@
+@@ -406,6 +435,15 @@
            park(command);
            return;
          end
@@ -93,7 +93,7 @@ diff -ruN a/model/kva_ref_pkg.sv b/model/kva_ref_pkg.sv
          void'(set_entry(sequence_id, block, take_page(command), cycle, command));
        end
        length[sequence_id] = command.target_length;
-@@ -424,6 +462,10 @@
+@@ -426,6 +464,10 @@
        foreach (waiting[index]) begin
          kva_ref_command command = waiting[index];
          if (free_count() == 0) break;
@@ -104,7 +104,7 @@ diff -ruN a/model/kva_ref_pkg.sv b/model/kva_ref_pkg.sv
          unpark(command);
          // A resumed append enters the grow engine again, and its pages count
          // as new-sequence pages only when the sequence is still empty.
-@@ -599,6 +641,7 @@
+@@ -603,6 +645,7 @@
        command.copy_version.from_cycle = cycle + 1;
        copies++;
        drop_reference(command.copy_source, command);
@@ -206,11 +206,12 @@ diff -ruN a/tb/kva_tb.sv b/tb/kva_tb.sv
      // Every page taken
      for (int sequence_id = 0; sequence_id < 16; sequence_id++) void'(send(OP_APPEND, sequence_id, 0, 120 * TOKENS_PER_PAGE));
      void'(send(OP_APPEND, 16, 0, 125 * TOKENS_PER_PAGE));
-@@ -1582,6 +1620,130 @@
-     cow_parks();
+@@ -1583,6 +1621,234 @@
      park_each_sequence();
+     parked_fence();
      check_counters("after exhaustion");
 +    low_pool_stall();
++    low_fence();
 +  endtask
 +
 +  // Appends to empty sequences take pages until free_pages are left, the
@@ -334,10 +335,130 @@ diff -ruN a/tb/kva_tb.sv b/tb/kva_tb.sv
 +    check_counters("after the low-pool stall");
 +    if (model.refusals_open) fail("model: stalled appends left after the low-pool stall");
 +    release_all();
++  endtask
++
++  // ==========================================================================
++  // Revision A1: a fenced append of a running sequence among stalled ones
++  // ==========================================================================
++  // A fenced append of a running sequence parks on an empty pool beside
++  // appends to empty sequences, and the low flag is raised. A release then
++  // frees pages, which the new sequences are refused while the running one's
++  // retry goes on. Retries go round robin, the pointer stepping through the
++  // 128 sequences a cycle at a time, and a refused retry parks again within
++  // a few tens of cycles, so with at most 13 parked sequences the running
++  // append has had its turn within 2,000 cycles. The first trial is the one
++  // of sequence 115 among 118, 60, 114 and 93. The others draw their numbers,
++  // with one stalled sequence just ahead of the running one in the scan, where
++  // its retry is still in the grow engine as the running one's turn comes.
++  task automatic low_fence();
++    int stalled[$] = '{118, 60, 114, 93};
++    int counts[4] = '{1, 2, 6, 11};
++
++    low_fence_trial(115, stalled);
++    foreach (counts[trial]) begin
++      int running = random.range(19, 127);
++      stalled.delete();
++      stalled.push_back(running - 1);
++      while (stalled.size() < counts[trial]) begin
++        int candidate = random.range(18, 127);
++        if (candidate != running && !(candidate inside {stalled})) stalled.push_back(candidate);
++      end
++      low_fence_trial(running, stalled);
++    end
++    write_register(REG_LOW_THRESHOLD, 64);
++  endtask
++
++  task automatic low_fence_trial(int running, int stalled[$]);
++    int        running_id;
++    int        release_id;
++    int        stalled_ids[$];
++    longint    start;
++    bit [31:0] free_pages;
++    bit [31:0] new_before;
++    bit [31:0] refusals_first;
++    bit [31:0] refusals_second;
++    string     where = $sformatf("fenced append of seq %0d among %0d stalled", running, stalled.size());
++
++    // Seq 1 holds nine pages, seqs 2 to 17 the rest of the pool
++    release_all();
++    write_register(REG_LOW_THRESHOLD, 0);
++    write_register(REG_STATUS, 32'h4);
++    build(running, 87);
++    build(1, 9 * TOKENS_PER_PAGE);
++    fill_pool(2);
++
++    // Parked before the low flag rises
++    running_id = send(OP_APPEND, running, 0, MAX_TOKENS - 87, 1);
++    expect_parked(running_id, where);
++    expect_register(REG_STATUS, 32'h5, {where, ": exhausted, not low at threshold 0"});
++    foreach (stalled[index]) stalled_ids.push_back(send(OP_APPEND, stalled[index], 0, 5));
++    expect_parked(stalled_ids[$], {where, ": appends to empty sequences"});
++    write_register(REG_LOW_THRESHOLD, 300);
++    expect_register(REG_STATUS, 32'h7, {where, ": low and exhausted"});
++    read_register(REG_NEW_SEQUENCES, new_before);
++
++    // Nine pages for the running sequence
++    release_id = send(OP_RELEASE, 1, 0, 0);
++    expect_status(release_id, ST_OK, {where, ": release of seq 1"});
++    start = cycle;
++    do read_register(REG_FREE_COUNT, free_pages);
++    while (free_pages != 0 && cycle - start < 2000);
++    if (free_pages != 0)
++      fail($sformatf("%s: FREE_COUNT %0d %0d cycles after the release of seq 1, the running append did not take the free pages",
++                     where, free_pages, cycle - start));
++    note($sformatf("%s: nine free pages taken within %0d cycles", where, cycle - start));
++    if (done_cycle.exists(running_id)) fail({where, ": completed with pages missing"});
++    foreach (stalled_ids[index])
++      if (done_cycle.exists(stalled_ids[index])) fail($sformatf("%s: append to new seq %0d completed while low", where, stalled[index]));
++    expect_register(REG_NEW_SEQUENCES, new_before, {where, ": NEW_SEQUENCES, no page to a stalled new sequence"});
++    check_free_count(where);
++
++    // The rest completes it, and the new sequences stay parked with 11 pages free
++    release_id = send(OP_RELEASE, 2, 0, 0);
++    expect_status(release_id, ST_OK, {where, ": release of seq 2"});
++    expect_status(running_id, ST_OK, where);
++    read_register(REG_REFUSALS, refusals_first);
++    wait_cycles(300);
++    read_register(REG_REFUSALS, refusals_second);
++    if (refusals_second <= refusals_first)
++      fail($sformatf("%s: REFUSALS held at %0d with new sequences parked and pages free", where, refusals_second));
++    foreach (stalled_ids[index])
++      if (done_cycle.exists(stalled_ids[index])) fail($sformatf("%s: append to new seq %0d completed while low", where, stalled[index]));
++    expect_register(REG_NEW_SEQUENCES, new_before, {where, ": NEW_SEQUENCES while low"});
++    expect_register(REG_FREE_COUNT, 11, {where, ": pages left after the running append"});
++    sweep(running);
++
++    // Threshold 0 lets the new sequences go
++    write_register(REG_LOW_THRESHOLD, 0);
++    foreach (stalled_ids[index])
++      expect_status(stalled_ids[index], ST_OK, $sformatf("%s: append to new seq %0d after the flag cleared", where, stalled[index]));
++    wait_quiet(2000);
++    expect_register(REG_NEW_SEQUENCES, new_before + stalled.size(), {where, ": NEW_SEQUENCES after the flag cleared"});
++    check_free_count(where);
++    check_counters(where);
++    foreach (stalled[index]) sweep(stalled[index], 2);
++    release_all();
    endtask
  
    // Appends to empty sequences from first_sequence on take every free page
-@@ -1810,6 +1972,12 @@
+@@ -1817,6 +2083,8 @@
+     int refusals_parked;
+     bit [31:0] refusals;
+ 
++    // New sequences take the last pages, so the low flag is kept to an empty pool
++    write_register(REG_LOW_THRESHOLD, 1);
+     release_all();
+     build(fenced, TOKENS_PER_PAGE);
+     build(74, MAX_TOKENS);
+@@ -1851,6 +2119,7 @@
+     model.refusals = refusals;
+     check_free_count("after the fenced retries");
+     release_all();
++    write_register(REG_LOW_THRESHOLD, 64);
+   endtask
+ 
+   // ==========================================================================
+@@ -1860,6 +2129,12 @@
      int order[$];
      int parent = 0;
  
@@ -350,7 +471,7 @@ diff -ruN a/tb/kva_tb.sv b/tb/kva_tb.sv
      for (int round = 0; round < 3; round++) begin
        build(parent, 100);
        for (int child = 1; child < 128; child++) void'(send(OP_FORK, child, parent, round == 2 ? 64 : 100));
-@@ -1871,6 +2039,153 @@
+@@ -1921,6 +2196,153 @@
      check_counters("after counts");
    endtask
  
@@ -504,7 +625,7 @@ diff -ruN a/tb/kva_tb.sv b/tb/kva_tb.sv
    // Pops and pushes a few slots apart, around all four free-list macros
    task automatic churn_near_empty();
      int pages[3] = '{4, 3, 7};
-@@ -1878,6 +2193,9 @@
+@@ -1928,6 +2350,9 @@
      int spare;
      int id;
  
@@ -514,7 +635,7 @@ diff -ruN a/tb/kva_tb.sv b/tb/kva_tb.sv
      foreach (pages[phase]) begin
        int free_pages = pages[phase];
        for (int sequence_id = 0; sequence_id < 15; sequence_id++) void'(send(OP_APPEND, sequence_id, 0, MAX_TOKENS));
-@@ -1905,6 +2223,7 @@
+@@ -1955,6 +2380,7 @@
        end
        release_all();
      end
@@ -522,7 +643,7 @@ diff -ruN a/tb/kva_tb.sv b/tb/kva_tb.sv
    endtask
  
    // A release streams pages back while an append takes as many, with five to
-@@ -1917,6 +2236,9 @@
+@@ -1967,6 +2393,9 @@
      int spare;
      int id;
  
@@ -532,7 +653,7 @@ diff -ruN a/tb/kva_tb.sv b/tb/kva_tb.sv
      foreach (free_pages[phase]) begin
        int pages = free_pages[phase];
        for (int sequence_id = 0; sequence_id < 15; sequence_id++) void'(send(OP_APPEND, sequence_id, 0, MAX_TOKENS));
-@@ -1946,6 +2268,7 @@
+@@ -1996,6 +2425,7 @@
        check_free_count("refills beside pushes");
        release_all();
      end
@@ -540,7 +661,41 @@ diff -ruN a/tb/kva_tb.sv b/tb/kva_tb.sv
    endtask
  
    // Count updates of one page from sequences that share no name, back to back
-@@ -2321,6 +2644,10 @@
+@@ -2260,6 +2690,9 @@
+     int sink = 41;
+     int partial = 42;
+ 
++    // The parked sequence is rebuilt on a nearly empty pool, so the low flag
++    // is kept to an empty pool
++    write_register(REG_LOW_THRESHOLD, 1);
+     release_all();
+     build(sink, 8 * TOKENS_PER_PAGE);
+     build(partial, 10);
+@@ -2283,6 +2716,23 @@
+     end
+     sweep(partial);
+     release_all();
++
++    // Revision A1: new sequences parked by the low flag and retried while
++    // the completions are held
++    build(partial, 10);
++    write_register(REG_LOW_THRESHOLD, 4095);
++    for (int held = 0; held < 8; held++) begin
++      for (int beside = 0; beside < 2; beside++) begin
++        cancel_behind_held(target, held, beside ? partial : -1,
++                           $sformatf("release of a stalled new sequence behind %0d held results%s", held,
++                                     beside ? " and an append" : ""));
++        wait_quiet(2000);
++      end
++    end
++    write_register(REG_LOW_THRESHOLD, 64);
++    sweep(partial);
++    check_counters("after releases of stalled new sequences");
++    release_all();
+   endtask
+ 
+   task automatic cancel_behind_held(int target, int held, int beside, string what);
+@@ -2430,6 +2880,10 @@
      id = send(OP_APPEND, 5, 0, 8 * TOKENS_PER_PAGE);
      expect_status(id, ST_OK, "append of 8 new blocks");
      wait_quiet(500);
@@ -551,7 +706,7 @@ diff -ruN a/tb/kva_tb.sv b/tb/kva_tb.sv
      expect_register(REG_STATUS, 32'h3, "low with 2040 free pages");
      write_register(REG_LOW_THRESHOLD, PAGES - 8);
      expect_register(REG_STATUS, 32'h1, "not low at the threshold");
-@@ -2411,7 +2738,8 @@
+@@ -2520,7 +2974,8 @@
      check_counters("after counter traffic");
      exact_cache_hits();
  
@@ -561,7 +716,7 @@ diff -ruN a/tb/kva_tb.sv b/tb/kva_tb.sv
      id = model.free_count() / 128;
      for (int sequence_id = 0; sequence_id < id; sequence_id++)
        void'(send(OP_APPEND, 20 + sequence_id, 0, MAX_TOKENS));
-@@ -2430,6 +2758,7 @@
+@@ -2539,6 +2994,7 @@
      wait_quiet(2000);
      expect_register(REG_REFUSALS, 1, "REFUSALS");
      check_counters("after exhaustion");
@@ -569,7 +724,7 @@ diff -ruN a/tb/kva_tb.sv b/tb/kva_tb.sv
  
      // Counter clear of one byte lane
      write_register(REG_COUNTER_CLEAR, 32'h0);
-@@ -2511,6 +2840,9 @@
+@@ -2620,6 +3076,9 @@
      write_register(REG_LOW_THRESHOLD, 1000);
  
      for (int round = 0; round < 4; round++) begin
@@ -579,3 +734,17 @@ diff -ruN a/tb/kva_tb.sv b/tb/kva_tb.sv
        write_register(REG_LOW_THRESHOLD, 4000 + round);
        axi_ready_delay = 1000;
        fork
+@@ -2877,10 +3336,11 @@
+   // Parts of the exhaust and order runs that can also be run alone
+   initial begin wait (started); if (test_name == "parked_fence") begin parked_fence(); pass(); end end
+   initial begin wait (started); if (test_name == "cancel_order") begin cancel_order(); pass(); end end
++  initial begin wait (started); if (test_name == "low_fence")    begin low_fence();    pass(); end end
+ 
+   initial begin
+-    automatic string known[14] = '{"workload", "random", "conflicts", "coherence", "cow", "exhaust", "counts", "order", "axi",
+-                                   "reset_core", "reset_cfg", "reset_both", "parked_fence", "cancel_order"};
++    automatic string known[15] = '{"workload", "random", "conflicts", "coherence", "cow", "exhaust", "counts", "order", "axi",
++                                   "reset_core", "reset_cfg", "reset_both", "parked_fence", "cancel_order", "low_fence"};
+     automatic bit found = 0;
+     wait (started);
+     foreach (known[index]) if (test_name == known[index]) found = 1;

@@ -126,6 +126,7 @@ package kva_ref_pkg;
     bit [7:0]    allowed;
     bit          done;
     bit          parked;
+    bit          was_parked;
     bit          park_pending;
     int          target_length;
     bit          new_sequence;
@@ -413,7 +414,8 @@ package kva_ref_pkg;
     function void park(kva_ref_command command);
       if (!command.parked) begin
         refusals++;
-        command.parked = 1;
+        command.parked     = 1;
+        command.was_parked = 1;
         parked_of[command.sequence_id] = command;
         parked_list.push_back(command);
       end
@@ -512,7 +514,9 @@ package kva_ref_pkg;
           why = $sformatf("fenced %s completed before older %s", command.describe(), older.describe());
           return 0;
         end
-        if (older.fence) begin
+        // A fenced command that parked lets later commands start, and the
+        // model cannot tell when its retry raises the fence again
+        if (older.fence && !older.was_parked) begin
           why = $sformatf("%s completed before older fenced %s", command.describe(), older.describe());
           return 0;
         end

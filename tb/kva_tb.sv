@@ -1581,6 +1581,7 @@ module kva_tb;
     park_offsets();
     cow_parks();
     park_each_sequence();
+    parked_fence();
     check_counters("after exhaustion");
   endtask
 
@@ -1801,6 +1802,55 @@ module kva_tb;
     expect_register(REG_NEW_SEQUENCES, new_before + model.new_sequence_pages - new_expected,
                     "NEW_SEQUENCES after resumed appends to new sequences");
     expect_register(REG_REFUSALS, model.refusals, "REFUSALS after parking every bit");
+  endtask
+
+  // A fenced append parks on an empty pool. Forks of a long sequence and
+  // releases of its children, which take and free no page, keep both engines
+  // busy, and six releases of one-page sequences among them free a page
+  // each. Every free meets an engine at work, and the fenced append is the
+  // only parked command, so each free is its turn. Four pages short, it must
+  // complete while the forks and releases go on.
+  task automatic parked_fence();
+    int fenced = 71;
+    int fenced_id;
+    int last_id;
+    int refusals_parked;
+    bit [31:0] refusals;
+
+    release_all();
+    build(fenced, TOKENS_PER_PAGE);
+    build(74, MAX_TOKENS);
+    for (int child = 20; child < 28; child++) void'(send(OP_FORK, child, 74, MAX_TOKENS));
+    for (int index = 0; index < 6; index++) void'(send(OP_APPEND, 80 + index, 0, 1));
+    fill_pool(100);
+
+    fenced_id = send(OP_APPEND, fenced, 0, 4 * TOKENS_PER_PAGE, 1);
+    expect_parked(fenced_id, "fenced append on an empty pool");
+    refusals_parked = model.refusals;
+
+    // One page between forks and releases that take and free none
+    for (int index = 0; index < 8; index++) begin
+      void'(send(OP_RELEASE, 20 + index, 0, 0));
+      last_id = send(OP_FORK, 40 + index, 74, MAX_TOKENS);
+      if (index < 6) void'(send(OP_RELEASE, 80 + index, 0, 0));
+    end
+    wait_done(last_id, 8000, "forks beside the retries");
+    if (!done_cycle.exists(fenced_id))
+      fail($sformatf("fenced parked append to seq %0d still parked after six one-page frees", fenced));
+    expect_status(fenced_id, ST_OK, "fenced parked append");
+    if (done_cycle[fenced_id] > done_cycle[last_id])
+      fail("fenced parked append completed only after the forks and releases beside its retries");
+    wait_quiet(2000);
+    sweep(fenced, 6);
+
+    // Each retry of the only parked append finds a page, so it parks again at
+    // most three times. How many frees one retry takes does not show.
+    read_register(REG_REFUSALS, refusals);
+    if (refusals < refusals_parked || refusals > refusals_parked + 3)
+      fail($sformatf("REFUSALS %0d, expected %0d to %0d", refusals, refusals_parked, refusals_parked + 3));
+    model.refusals = refusals;
+    check_free_count("after the fenced retries");
+    release_all();
   endtask
 
   // ==========================================================================
@@ -2054,6 +2104,7 @@ module kva_tb;
     same_sequence_behind_engines();
     completions_side_by_side();
     completions_held();
+    cancel_order();
     calm();
     check_free_count("after order");
     check_counters("after order");
@@ -2196,6 +2247,64 @@ module kva_tb;
         wait_quiet(2000);
       end
     end
+  endtask
+
+  // A release of a parked sequence meets held completions. Results of
+  // opcode 5 commands fill the completion queue while seq_cpl_ready is low,
+  // and the CANCELLED completion of the parked append must still leave ahead
+  // of the release's OK. The held results, the release's length and a grow
+  // completion beside them are varied on an empty pool.
+  task automatic cancel_order();
+    int lengths[3] = '{3 * TOKENS_PER_PAGE + 20, TOKENS_PER_PAGE, 0};
+    int target = 40;
+    int sink = 41;
+    int partial = 42;
+
+    release_all();
+    build(sink, 8 * TOKENS_PER_PAGE);
+    build(partial, 10);
+    build(target, lengths[0]);
+    fill_pool(50);
+
+    foreach (lengths[step]) begin
+      for (int held = 0; held < 8; held++) begin
+        for (int beside = 0; beside < 2; beside++) begin
+          int next_length = (held == 7 && beside == 1) ? (step < 2 ? lengths[step + 1] : 0) : lengths[step];
+          cancel_behind_held(target, held, beside ? partial : -1,
+                             $sformatf("release of %0d tokens behind %0d held results%s", lengths[step], held,
+                                       beside ? " and an append" : ""));
+          wait_quiet(2000);
+          if (next_length != 0) build(target, next_length);
+          if (model.free_count() != 0)
+            run_command(OP_APPEND, sink, 0, model.free_count() * TOKENS_PER_PAGE, ST_OK, "append of the spare pages");
+          expect_register(REG_FREE_COUNT, 0, "pool empty for the next release");
+        end
+      end
+    end
+    sweep(partial);
+    release_all();
+  endtask
+
+  task automatic cancel_behind_held(int target, int held, int beside, string what);
+    int parked_id;
+    int release_id;
+    int beside_id = -1;
+    int refused[$];
+
+    parked_id = send(OP_APPEND, target, 0, TOKENS_PER_PAGE);
+    expect_parked(parked_id, what);
+    cpl_ready_percent = 0;
+    for (int index = 0; index < held; index++) refused.push_back(send(5, 100 + index, 0, 0));
+    if (beside >= 0) beside_id = send(OP_APPEND, beside, 0, 1);
+    release_id = send(OP_RELEASE, target, 0, 0);
+    wait_cycles(60);
+    cpl_ready_percent = 100;
+
+    expect_status(release_id, ST_OK, {what, ": release"});
+    expect_status(parked_id, ST_CANCELLED, {what, ": parked append"});
+    if (done_cycle[parked_id] > done_cycle[release_id]) fail({what, ": CANCELLED completion after the release's OK"});
+    foreach (refused[index]) expect_status(refused[index], ST_OPCODE, {what, ": opcode 5"});
+    if (beside_id >= 0) expect_status(beside_id, ST_OK, {what, ": append beside"});
   endtask
 
   // ==========================================================================
@@ -2765,9 +2874,13 @@ module kva_tb;
   initial begin wait (started); if (test_name == "reset_cfg")  begin test_reset_cfg();  pass(); end end
   initial begin wait (started); if (test_name == "reset_both") begin test_reset_both(); pass(); end end
 
+  // Parts of the exhaust and order runs that can also be run alone
+  initial begin wait (started); if (test_name == "parked_fence") begin parked_fence(); pass(); end end
+  initial begin wait (started); if (test_name == "cancel_order") begin cancel_order(); pass(); end end
+
   initial begin
-    automatic string known[12] = '{"workload", "random", "conflicts", "coherence", "cow", "exhaust", "counts", "order", "axi",
-                                   "reset_core", "reset_cfg", "reset_both"};
+    automatic string known[14] = '{"workload", "random", "conflicts", "coherence", "cow", "exhaust", "counts", "order", "axi",
+                                   "reset_core", "reset_cfg", "reset_both", "parked_fence", "cancel_order"};
     automatic bit found = 0;
     wait (started);
     foreach (known[index]) if (test_name == known[index]) found = 1;
