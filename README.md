@@ -205,9 +205,11 @@ database that `FINAL` names, by default `build/kva/8_final.odb`.
 `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`, against
 which later runs compare their figures. A0 takes about two hours from a
 clean checkout at eight threads, most of it in the two detailed routes.
-`.ci/run` runs the test command, `make check-properties`, `make flow-ci`,
-`signoff run --early` on the placed A0 database and on the synthesized A1
-netlist, and the scan, four-state and spare checks on the placed database
+`.ci/run` runs the test command, `make check-properties`, the A1 bench
+(`make check-properties-a1` and `signoff run signoff/kva_a1.toml --only
+bench` on the sources of `make a1-sources`), `make flow-ci`, `signoff run
+--early` on the placed A0 database and on the synthesized A1 netlist, and
+the scan, four-state and spare checks on the placed database
 (`FINAL=build/kva/5_place.odb`).
 
 ## Documents
