@@ -106,7 +106,7 @@ diff -ruN a/rtl/kva_cfg.sv b/rtl/kva_cfg.sv
    output logic [COUNT_W-1:0] low_threshold,
  
    // Core events
-@@ -167,6 +168,7 @@
+@@ -179,6 +180,7 @@
    logic [1:0] threshold_clk;
    logic       counter_clear;
    logic       exhausted_clear;
@@ -114,8 +114,8 @@ diff -ruN a/rtl/kva_cfg.sv b/rtl/kva_cfg.sv
  
    assign status_write    = write_fire & (write_index == REG_STATUS);
    assign threshold_write = write_fire & (write_index == REG_LOW_THRESHOLD);
-@@ -205,9 +207,11 @@
-     if (!cfg_rst_n) begin
+@@ -217,9 +219,11 @@
+     if (!shared_rst_n) begin
        counter_clear   <= 1'b0;
        exhausted_clear <= 1'b0;
 +      overflow_clear  <= 1'b0;
@@ -126,7 +126,7 @@ diff -ruN a/rtl/kva_cfg.sv b/rtl/kva_cfg.sv
      end
    end
  
-@@ -224,6 +228,7 @@
+@@ -236,6 +240,7 @@
    logic [COUNTERS-1:0][3:0]  increment;
    logic [COUNTERS-1:0][31:0] counter;
    logic             exhausted;
@@ -134,7 +134,7 @@ diff -ruN a/rtl/kva_cfg.sv b/rtl/kva_cfg.sv
  
    function automatic logic [3:0] ones(input logic [LANES-1:0] events);
      logic [3:0] total;
-@@ -271,21 +276,26 @@
+@@ -283,21 +288,26 @@
    // First core edge of each strobe
    logic counter_clear_seen;
    logic exhausted_clear_seen;
@@ -161,7 +161,7 @@ diff -ruN a/rtl/kva_cfg.sv b/rtl/kva_cfg.sv
  
    for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
      always_ff @(posedge core_clk) begin
-@@ -306,6 +316,15 @@
+@@ -318,6 +328,15 @@
      end
    end
  
@@ -177,7 +177,7 @@ diff -ruN a/rtl/kva_cfg.sv b/rtl/kva_cfg.sv
    // ==========================================================================
    // Read channel (cfg_clk)
    // ==========================================================================
-@@ -347,7 +366,7 @@
+@@ -359,7 +378,7 @@
      read_value = '0;
      case (read_index)
        REG_ID:               read_value = BLOCK_ID;

@@ -161,6 +161,18 @@ module kva_cfg
   // ==========================================================================
   // Configuration registers (cfg_clk)
   // ==========================================================================
+  // The synchronized reset asserts at once, between cfg_clk edges. The core
+  // reads these registers while it runs, so they take the reset through two
+  // more cfg_clk flops and it reaches them on an edge, as a write does.
+  logic [1:0] shared_reset_stage;
+  logic       shared_rst_n;
+
+  always_ff @(posedge cfg_clk) begin
+    shared_reset_stage <= {shared_reset_stage[0], cfg_rst_n};
+  end
+
+  assign shared_rst_n = shared_reset_stage[1];
+
   logic       status_write;
   logic       threshold_write;
   logic [1:0] threshold_byte_write;
@@ -176,7 +188,7 @@ module kva_cfg
     localparam int HIGH = (byte_lane == 0) ? 7 : COUNT_W - 1;
 
     // The reset value is loaded through the gate, so it is enabled in reset
-    assign threshold_byte_write[byte_lane] = (threshold_write & write_strobe[byte_lane]) | !cfg_rst_n;
+    assign threshold_byte_write[byte_lane] = (threshold_write & write_strobe[byte_lane]) | !shared_rst_n;
 
     kva_clock_gate u_threshold_gate (
       .clk         (cfg_clk),
@@ -188,7 +200,7 @@ module kva_cfg
     logic [HIGH:LOW] threshold_byte;
 
     always_ff @(posedge threshold_clk[byte_lane]) begin
-      if (!cfg_rst_n) begin
+      if (!shared_rst_n) begin
         threshold_byte <= THRESHOLD_RESET[HIGH:LOW];
       end else begin
         threshold_byte <= write_data[HIGH:LOW];
@@ -202,7 +214,7 @@ module kva_cfg
   // core_clk edges. The core acts on the first edge only, so an event on
   // the second edge is kept.
   always_ff @(posedge cfg_clk) begin
-    if (!cfg_rst_n) begin
+    if (!shared_rst_n) begin
       counter_clear   <= 1'b0;
       exhausted_clear <= 1'b0;
     end else begin

@@ -127,6 +127,7 @@ module kva_seq_cmd
   logic [TAG_W-1:0]            result_tag;
   logic [2:0]                  result_status;
   logic                        result_fenced;
+  logic                        result_first;
   logic                        result_grant;
 
   // ==========================================================================
@@ -185,6 +186,7 @@ module kva_seq_cmd
   logic             check_retry;
   logic             check_grow;
   logic             check_release;
+  logic             check_through;
   logic             check_leaving;
   logic             check_free;
 
@@ -207,8 +209,8 @@ module kva_seq_cmd
   end
 
   // A retry in the check stage may set the fence, so nothing follows it
-  // until it has been checked.
-  assign check_free     = !check_valid || check_leaving;
+  // until it has left, and the stage's retry hold needs no term here.
+  assign check_free     = !check_valid || check_through;
   assign lookup_advance = lookup_valid && check_free && lookup_room
                        && !(check_valid && check_retry) && !fence_active;
 
@@ -263,6 +265,7 @@ module kva_seq_cmd
   logic                check_phase;
   logic                check_child_used;
   logic                check_final;
+  logic                retry_wait;
 
   logic                descriptor_read_enable;
   logic [SEQ_W-1:0]    descriptor_read_address;
@@ -277,7 +280,8 @@ module kva_seq_cmd
   assign check_grow    = check_retry || check_opcode == OP_APPEND || check_fork;
   assign check_release = !check_retry && check_opcode == OP_RELEASE;
   assign check_final   = !check_fork || check_phase;
-  assign check_leaving = check_valid && check_final && result_cpl_free;
+  assign check_through = check_valid && check_final && result_cpl_free;
+  assign check_leaving = check_through && !retry_wait;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -305,12 +309,13 @@ module kva_seq_cmd
     end
   end
 
-  // A fork reads the child and then the parent. A stalled check stage reads
-  // its own descriptor again, so the data is always one cycle old.
+  // A fork reads the child and then the parent. A stalled check stage, and a
+  // retry until it leaves, reads its own descriptor again, so the data is
+  // always one cycle old.
   assign descriptor_read_enable = check_valid || lookup_valid;
 
   always_comb begin
-    if (check_valid && !check_leaving) begin
+    if (check_valid && (check_retry || !check_through)) begin
       descriptor_read_address = check_fork ? check_parent : check_sequence;
     end else begin
       descriptor_read_address = lookup_sequence;
@@ -335,6 +340,11 @@ module kva_seq_cmd
   logic                route_set_fence;
 
   assign parked_sequence = parked[check_sequence];
+
+  // A fenced retry is held here until nothing else is in flight. Dropped, it
+  // would stay parked behind the scan and could lose every turn.
+  assign retry_wait = check_valid && check_retry && parked_sequence && descriptor.fence
+                   && (grow_active || release_active || result_valid);
   assign parked_parent   = parked[check_parent];
   assign append_length   = {1'b0, descriptor.length} + {1'b0, check_tokens};
 
@@ -352,8 +362,7 @@ module kva_seq_cmd
     parked_clear     = 1'b0;
 
     if (check_retry) begin
-      // A fenced retry waits until nothing else is in flight
-      if (parked_sequence && !(descriptor.fence && (grow_active || release_active || result_valid))) begin
+      if (parked_sequence) begin
         route_grow      = 1'b1;
         route_tokens    = descriptor.remaining;
         route_tag       = descriptor.tag;
@@ -427,6 +436,7 @@ module kva_seq_cmd
       result_tag    <= route_cpl_tag;
       result_status <= route_status;
       result_fenced <= route_cpl_fenced;
+      result_first  <= route_release;
     end
   end
 
@@ -758,9 +768,13 @@ module kva_seq_cmd
   logic [1:0]                 cpl_turn;
   seq_cpl_t                   cpl_entry;
   logic [4:0]                 free_level;
+  logic                       release_completion_ready;
 
   assign cpl_room   = cpl_count != 3'(CPL_DEPTH);
   assign free_level = free_count[11] ? 5'd31 : free_count[10:6];
+
+  // A cancellation queued with the release that caused it goes out first
+  assign release_completion_ready = release_completion_request && !(result_valid && result_first);
 
   // Round robin over the check stage and the two engines
   always_comb begin
@@ -774,21 +788,21 @@ module kva_seq_cmd
             result_grant = 1'b1;
           end else if (grow_completion_request) begin
             grow_completion_grant = 1'b1;
-          end else if (release_completion_request) begin
+          end else if (release_completion_ready) begin
             release_completion_grant = 1'b1;
           end
         end
         2'd1: begin
           if (grow_completion_request) begin
             grow_completion_grant = 1'b1;
-          end else if (release_completion_request) begin
+          end else if (release_completion_ready) begin
             release_completion_grant = 1'b1;
           end else if (result_valid) begin
             result_grant = 1'b1;
           end
         end
         default: begin
-          if (release_completion_request) begin
+          if (release_completion_ready) begin
             release_completion_grant = 1'b1;
           end else if (result_valid) begin
             result_grant = 1'b1;
