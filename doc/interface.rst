@@ -19,8 +19,10 @@ Ports
 Every link is a valid/ready handshake. A transfer takes place on a rising
 edge of its clock where valid and ready are both high. Once the block raises a
 valid it keeps valid and data unchanged until the transfer, and its valid
-never waits for ready. The block's ready never depends combinationally on the
-same link's valid. Every output is driven from a register.
+never waits for ready. The host keeps each input valid and its data unchanged
+in the same way until the transfer. The block's ready never depends
+combinationally on the same link's valid. Every output is driven from a
+register.
 
 The ports are listed in the following table. Lane n of a lane-indexed port
 uses bit n of the 1-bit vectors and bits ``[n*W +: W]`` of the data vectors.
@@ -163,9 +165,10 @@ fork), the append first copies it. The block takes a free page Q, sends the
 copy command (source P, destination Q, quarters = ceil((L mod 64)/16) - 1 for
 length L before the append), and only after the copy handshake writes Q into
 the table. Then the sequence's cached translations are dropped, P loses the
-reference of this sequence, and the append goes on. A gather of that block
-returns P before the copy handshake, P or Q between the handshake and the
-completion, and Q after the completion.
+reference of this sequence, and the append goes on. Appends of several
+holders of one shared block that overlap may each copy it. A gather of that
+block returns P before the copy handshake, P or Q between the handshake and
+the completion, and Q after the completion.
 
 Fork
 ----
@@ -193,7 +196,9 @@ An append that needs a page when none is free stops where it is. The blocks
 it has added stay, its remaining tokens are parked with its sequence, and the
 command leaves the queue. ``STATUS.exhausted`` is set. The parked command is
 taken up again when a page is free and no queued command can run, and it
-completes normally when it finishes. While a command of a sequence is parked:
+completes normally when it finishes. A retry may start on a page that an
+earlier retry then takes. It then parks again at once and counts a refusal.
+While a command of a sequence is parked:
 
 * a command naming that sequence, as sequence, parent or child, completes at
   once with BUSY and is not run;
@@ -201,7 +206,7 @@ completes normally when it finishes. While a command of a sequence is parked:
   CANCELLED and then runs. The blocks that the parked append had already
   added are released with the rest.
 
-Parking never fills the queue, so a release can always enter and free pages.
+A parked command holds no queue entry, so it never keeps a release out.
 
 Order
 -----
@@ -225,15 +230,18 @@ Copy commands
 The copy engine must finish an accepted copy before any later access to
 either page. It may hold ``copy_ready`` low for any time, and only the append
 that asked for the copy waits for it, together with later appends and forks.
-Releases go on.
+Releases in the queue go on, and a release can enter only while a queue entry
+is free.
 
 Configuration registers
 =======================
 
 The registers are on cfg_clk. Unmapped addresses read 0 with SLVERR and
 ignore writes with SLVERR. Mapped addresses answer OKAY, and byte strobes are
-honoured on writable registers. Counters count core_clk events exactly, wrap
-at 2^32 and are cleared by ``COUNTER_CLEAR`` or by the core reset.
+honoured on writable registers. Bits outside a register's fields read 0 and
+are ignored on writes. A write has acted in the core domain by the edge at
+which its write response is taken. Counters count core_clk events exactly,
+wrap at 2^32 and are cleared by ``COUNTER_CLEAR`` or by the core reset.
 
 The register map is given in the following table.
 
@@ -241,14 +249,15 @@ The register map is given in the following table.
 Offset   Name              Access  Reset        Content
 =======  ================  ======  ===========  ====================================================
 0x000    ID                RO      0x4B564130   Block identifier
-0x004    STATUS            RO/W1C  0            bit 0 ready: initialization done, ports open;
+0x004    STATUS            RO/W1C  0            bit 0 ready: initialization done, the port
+                                                readies rise at the core_clk edge after it;
                                                 bit 1 low: free pages below LOW_THRESHOLD;
                                                 bit 2 exhausted: a command was parked, sticky,
                                                 write 1 to clear; bit 3 reserved for the count
                                                 saturation flag of revision A1, reads 0
 0x008    LOW_THRESHOLD     RW      64           bits 11:0, free-page level of the low flag
 0x00C    FREE_COUNT        RO      2048         bits 11:0, free pages
-0x010    COUNTER_CLEAR     WO      0            write 1 to bit 0 to clear every counter
+0x010    COUNTER_CLEAR     WO      0            write 1 to bit 0 to clear every counter, reads 0
 0x020    TRANSLATIONS      RO      0            Gather responses sent
 0x024    CACHE_HITS        RO      0            Gather responses served by a lane cache
 0x028    FAULTS            RO      0            Gather responses with fault set
@@ -276,6 +285,8 @@ ready and valid that the block drives on that domain is low. The core-domain
 ports stay closed after ``core_rst_n`` rises until initialization has cleared
 the table, filled the free pool and cleared the counts and descriptors, which
 takes at most 300 core_clk cycles. ``STATUS.ready`` shows the end of it.
+``FREE_COUNT`` reads 2048 until initialization ends, and ``STATUS.low``
+follows it.
 
 The effect of each reset is given in the following table.
 
@@ -301,7 +312,8 @@ Where requests meet
 
 The outcome wherever two requests can meet on one address or resource is
 given in the following table. "Either" means that the order is free and both
-outcomes are correct.
+outcomes are correct. A gather accepted at or after the edge of a command's
+completion handshake sees the command's result.
 
 ========================================  ======================================================
 Case                                      Outcome
@@ -317,7 +329,9 @@ Gather during a release of its sequence   The old page or fault until the comple
                                           its content is defined only until the release's
                                           completion
 Gather during a copy-on-write append      P until the copy handshake, either P or Q until the
-                                          completion, Q after it
+                                          completion, Q after it. P may already have been
+                                          given to another sequence when the response leaves,
+                                          as for a release
 Fork and release sharing a page           The page returns to the pool when its last
                                           reference is released, in whichever order
 Copy command and later access to pages    The copy engine finishes the copy first

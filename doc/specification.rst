@@ -463,7 +463,9 @@ The new page is never in the table before the copy handshake, and the source
 keeps its reference until that handshake. The source's count is read when the
 append starts. If the other sharer releases its reference during the copy
 wait, the append's own decrement frees the source. A low ``copy_ready``
-stalls the grow engine only, so releases go on.
+stalls the grow engine only, so releases in the queue go on. Appends and
+forks that wait behind the copy can fill the queue, and ``seq_cmd_ready`` then
+stays low until the copy is taken.
 
 Fork
 ----
@@ -510,7 +512,7 @@ blocks it has added stay in the table, and the drain slot writes the new
 length and last page into the descriptor together with the remaining tokens,
 tag and fence. The sequence's bit is set in the parked vector, the sequence is
 no longer held, and the command has left the queue. Refused commands therefore
-never fill the queue, and a release can always enter and free pages. Each park
+hold no queue entry and never keep a release out. Each park
 pulses the refusal event, which sets ``STATUS.exhausted`` and counts in
 ``REFUSALS``.
 

@@ -1,24 +1,26 @@
 # ----------------------------------------------------------------------------
 # kva_a1_interface.patch  Interface Specification of revision A1
 # ----------------------------------------------------------------------------
-diff --git a/doc/interface.rst b/doc/interface.rst
-index bab5075..74ea953 100644
+diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -154,8 +154,10 @@ Append
+@@ -156,9 +156,12 @@
  
  Append adds ``tokens`` (1 to 8,192) tokens to ``sequence``. The new tokens
  first fill the sequence's partial last block, and then take one new page for
 -each further block. Appending to a sequence of length 0 creates it, and this
 -is counted as a new-sequence allocation. The command is refused with RANGE
-+each further block. Appending to a sequence of length 0 creates it, and each
-+page that the append takes is counted as a new-sequence allocation. While
-+``STATUS.low`` is set, new-sequence allocations are refused, as described in
-+`Pool exhaustion and parked commands`_. The command is refused with RANGE
- when ``tokens`` is 0 or the new length would exceed 8,192.
+-when ``tokens`` is 0 or the new length would exceed 8,192.
++each further block. Appending to a sequence of length 0 creates it. A page
++counts as a new-sequence allocation when the append, or its retry, started
++with the sequence at length 0. While ``STATUS.low`` is set, new-sequence
++allocations are refused, as described in `Pool exhaustion and parked
++commands`_. The command is refused with RANGE when ``tokens`` is 0 or the new
++length would exceed 8,192.
  
  When the partial last block's page is shared with another sequence (after a
-@@ -178,6 +180,13 @@ sequence. The command is refused with RANGE when ``tokens`` is 0 or exceeds
+ fork), the append first copies it. The block takes a free page Q, sends the
+@@ -181,6 +184,13 @@
  the parent's length, and with STATE when the child's length is not 0 or the
  child is the parent.
  
@@ -32,16 +34,19 @@ index bab5075..74ea953 100644
  Release
  -------
  
-@@ -191,9 +200,24 @@ Pool exhaustion and parked commands
+@@ -194,10 +204,25 @@
  
  An append that needs a page when none is free stops where it is. The blocks
  it has added stay, its remaining tokens are parked with its sequence, and the
 -command leaves the queue. ``STATUS.exhausted`` is set. The parked command is
 -taken up again when a page is free and no queued command can run, and it
--completes normally when it finishes. While a command of a sequence is parked:
+-completes normally when it finishes. A retry may start on a page that an
+-earlier retry then takes. It then parks again at once and counts a refusal.
 +command leaves the queue. ``STATUS.exhausted`` is set and ``REFUSALS`` counts
 +the park. The parked command is taken up again when a page is free and no
-+queued command can run, and it completes normally when it finishes.
++queued command can run, and it completes normally when it finishes. A retry
++may start on a page that an earlier retry then takes. It then parks again at
++once and counts a refusal.
 +
 +While ``STATUS.low`` is set, an append that found its sequence at length 0
 +when it started is refused every page in the same way, and parks. Appends to
@@ -56,12 +61,11 @@ index bab5075..74ea953 100644
 +or a write to ``LOW_THRESHOLD``, the next retry takes its pages and the append
 +completes normally.
 +
-+While a command of a sequence is parked:
+ While a command of a sequence is parked:
  
  * a command naming that sequence, as sequence, parent or child, completes at
-   once with BUSY and is not run;
-@@ -244,8 +268,9 @@ Offset   Name              Access  Reset        Content
- 0x004    STATUS            RO/W1C  0            bit 0 ready: initialization done, ports open;
+@@ -253,8 +278,9 @@
+                                                 readies rise at the core_clk edge after it;
                                                  bit 1 low: free pages below LOW_THRESHOLD;
                                                  bit 2 exhausted: a command was parked, sticky,
 -                                                write 1 to clear; bit 3 reserved for the count
@@ -71,8 +75,8 @@ index bab5075..74ea953 100644
 +                                                write 1 to clear
  0x008    LOW_THRESHOLD     RW      64           bits 11:0, free-page level of the low flag
  0x00C    FREE_COUNT        RO      2048         bits 11:0, free pages
- 0x010    COUNTER_CLEAR     WO      0            write 1 to bit 0 to clear every counter
-@@ -257,12 +282,13 @@ Offset   Name              Access  Reset        Content
+ 0x010    COUNTER_CLEAR     WO      0            write 1 to bit 0 to clear every counter, reads 0
+@@ -266,12 +292,13 @@
  0x030    PAGE_ALLOCATIONS  RO      0            Pages taken from the pool
  0x034    PAGE_RELEASES     RO      0            Pages returned to the pool
  0x038    COPIES            RO      0            Copy commands sent
@@ -89,7 +93,7 @@ index bab5075..74ea953 100644
  their reset values while the core is in reset, and a configuration reset
  alone does not clear them.
  
-@@ -331,6 +357,9 @@ AXI read of a counter while it counts     The value at one core_clk edge between
+@@ -345,6 +372,9 @@
                                            address handshake and the read data
  AXI read and write of one register in     The read returns the old value
  the same cycle
@@ -99,7 +103,7 @@ index bab5075..74ea953 100644
  Write to LOW_THRESHOLD while the pool     The low flag follows the new threshold on the next
  changes                                   core_clk edge after the write
  ========================================  ======================================================
-@@ -349,11 +378,18 @@ asynchronous clear. ``scan_out`` is low in functional mode.
+@@ -363,11 +393,18 @@
  Revision A1
  ===========
  
