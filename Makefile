@@ -145,7 +145,7 @@ clean:
 # database. A1 is built from A0's final database whatever A0's verdict. Every
 # check runs whatever the others gave, and the target fails if any of them
 # failed. Each verdict is the last line of that level's signoff.log.
-OWN_CHECKS    := check-floorplan check-final check-spares check-scan check-xprop check-properties
+OWN_CHECKS    := check-floorplan check-final check-spares check-scan check-xprop check-properties check-reset-paths
 A1_OWN_CHECKS := check-final check-spares check-scan check-xprop
 
 .PHONY: signoff signoff-kva signoff-kva_a1
@@ -175,7 +175,7 @@ signoff-kva_a1: a1-synth a1-gds
 	    $(MAKE) --no-print-directory $$check BUILD=$(A1_BUILD) FINAL=$(A1_BUILD)/8_final.odb > $(A1_LOGS)/signoff_$$check.log 2>&1 \
 	      && echo "kva_a1 $$check: PASS" || { echo "kva_a1 $$check: FAIL"; status=1; }; \
 	  done; \
-	  for check in check-properties-a1 check-xor; do \
+	  for check in check-properties-a1 check-reset-paths-a1 check-xor; do \
 	    $(MAKE) --no-print-directory $$check > $(A1_LOGS)/signoff_$$check.log 2>&1 \
 	      && echo "kva_a1 $$check: PASS" || { echo "kva_a1 $$check: FAIL"; status=1; }; \
 	  done; \
@@ -303,6 +303,28 @@ check-properties:
 	  else echo "PASS $$name"; fi; \
 	done < $(SIM)/runs.txt; \
 	[ $$status -eq 0 ] && echo "PROPERTIES PASS" || { echo "PROPERTIES FAIL"; exit 1; }
+
+# ============================================================================
+# Reset paths between the clock domains
+# ============================================================================
+# The RTL of the design description is read flat, at gate level, with the
+# kit cells and macros as blackboxes. A register or clock gate of one clock
+# whose output reaches a register of the other clock must not have the
+# output of a reset synchronizer in the cone of its data, enable or
+# synchronous reset, because that reset asserts at any time against the
+# clock.
+RESET_LOGS ?= $(LOGS)
+
+.PHONY: check-reset-paths
+
+check-reset-paths: NETLIST = $(dir $(RESET_LOGS))resets
+check-reset-paths:
+	@rm -rf $(NETLIST) && mkdir -p $(NETLIST) $(RESET_LOGS)
+	@DESIGN_JSON=$(DESIGN) NETLIST_DIR=$(NETLIST) CELL_MODELS='$(RTL_CELL_MODELS) $(MACRO_MODELS)' \
+	  timeout 900 $(YOSYS) -c tests/resets/netlist.tcl > $(NETLIST)/netlist.log 2>&1 \
+	  || { tail -20 $(NETLIST)/netlist.log; echo "FAIL netlist"; echo "RESET PATHS FAIL"; exit 1; }
+	@timeout 900 $(PYTHON) tests/resets/reset_paths.py $(DESIGN) $(NETLIST)/netlist.json 2>&1 | \
+	  tee $(RESET_LOGS)/check_reset_paths.log; grep -q '^RESET PATHS PASS' $(RESET_LOGS)/check_reset_paths.log
 
 # ============================================================================
 # Protocol models
@@ -524,6 +546,12 @@ $(A1_BUILD)/8_final.odb: $(A1_BUILD)/8_final.key
 
 check-properties-a1: a1-sources
 	$(MAKE) --no-print-directory check-properties DESIGN=$(A1_DESIGN) PROPERTY_LOGS=$(A1_LOGS) PROPERTY_DEFINES=-DKVA_COUNT_BACKDOOR
+
+# The reset paths of the patched RTL
+.PHONY: check-reset-paths-a1
+
+check-reset-paths-a1: a1-sources
+	$(MAKE) --no-print-directory check-reset-paths DESIGN=$(A1_DESIGN) RESET_LOGS=$(A1_LOGS)
 
 # The GDS, views and picture of A1 are the hand-off rules with LEVEL=kva_a1
 a1-gds: a1-eco

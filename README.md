@@ -183,7 +183,7 @@ about 28 GB.
 | `make picture` | Placement density and wiring picture of the final database |
 | `make signoff` | Both levels: `signoff-kva`, then `signoff-kva_a1` |
 | `make signoff-kva` | A0 to GDS and views, the sign-off command and every own check |
-| `make signoff-kva_a1` | A1 from A0's final database, its views, the A1 sign-off, the own checks on A1, the A1 properties and the layout XOR |
+| `make signoff-kva_a1` | A1 from A0's final database, its views, the A1 sign-off, the own checks on A1, the A1 properties, the A1 reset paths and the layout XOR |
 | `make a1-sources` | A1 sources: a copy of the RTL, bench, model and interface document with `eco/kva_a1_*.patch` applied |
 | `make a1-synth` | Synthesis of the patched RTL, for the A1 equivalence check |
 | `make a1-eco` / `make a1-gds` | The metal-only ECO on A0's final database (edit from the spares, route of the changed nets with every other wire held, corner-spacing check and mend, splice), and its GDS |
@@ -196,6 +196,8 @@ about 28 GB.
 | `make check-spares` | Spare area, coverage and clock leaves; writes the spare-cell map |
 | `make check-properties` | Every bench run with the internal assertions bound in |
 | `make check-properties-a1` | The same on every A1 bench run |
+| `make check-reset-paths` | No synchronized reset in the data, enable or synchronous reset of a register that the other clock domain reads, on the RTL |
+| `make check-reset-paths-a1` | The same on the patched A1 RTL |
 | `make check-xor` | Every GDS layer below V1 of A1 against A0 |
 | `make model` | Murphi models (outside CI) |
 
@@ -205,10 +207,27 @@ database that `FINAL` names, by default `build/kva/8_final.odb`.
 `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`, against
 which later runs compare their figures. A0 takes about two hours from a
 clean checkout at eight threads, most of it in the two detailed routes.
-`.ci/run` runs the test command, `make check-properties`, `make flow-ci`,
+`.ci/run` runs the test command, `make check-properties`,
+`make check-reset-paths`, `make flow-ci`, `make check-reset-paths-a1`,
 `signoff run --early` on the placed A0 database and on the synthesized A1
 netlist, and the scan, four-state and spare checks on the placed database
 (`FINAL=build/kva/5_place.odb`).
+
+`make check-reset-paths` is a structural check, since no simulation shows a
+reset that falls in a setup window. It reads the RTL of the design
+description with Yosys, flat and at gate level, with the kit cells and
+macros as blackboxes. It takes every register and clock gate of one clock
+whose output reaches a register of the other clock through logic alone,
+the gates counting for the registers that they clock. The check fails when
+the output of a `kva_sync` reaches the data, enable or synchronous reset of
+any of them through logic alone. That reset asserts at any point of the
+cycle, so such a register must take it through ordinary flops of its own
+clock first. Asynchronous clear and set pins are not judged. Each offending
+register is printed with its clock, its synchronizer and a register of the
+other clock that it feeds, and the last line is `RESET PATHS PASS` or
+`RESET PATHS FAIL`. A netlist that cannot be read, an unknown cell or a
+clock that cannot be traced to its port fails the check. The check does not
+see logic masking, so a path that no input state can open still counts.
 
 ## Documents
 
