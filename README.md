@@ -229,6 +229,14 @@ other clock that it feeds, and the last line is `RESET PATHS PASS` or
 clock that cannot be traced to its port fails the check. The check does not
 see logic masking, so a path that no input state can open still counts.
 
+With the mended `kva_cfg`, the LOW_THRESHOLD registers and their clock
+gates and the clear strobes take the configuration reset through two
+cfg_clk flops and pass. The check still fails at both levels on the
+core_clk registers that the read channel samples (the counters, the
+exhausted and overflow flags, the free count, the low flag and the
+initialization flags behind `STATUS.ready`), which take the synchronized
+core reset as a synchronous reset.
+
 ## Documents
 
 | Document | Content |
