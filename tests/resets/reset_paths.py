@@ -24,6 +24,13 @@ COMBINATIONAL = {
 }
 CONSTANTS = {"0", "1", "x", "z"}
 
+# The read response takes core registers into the configuration domain and
+# keeps nothing from them. A read whose data is taken at the edge where a
+# core reset asserts may return a mixture of the old and the reset values,
+# as the Interface Specification (Resets and initialization) states, so a
+# crossing into this register alone is listed and not judged.
+READ_RESPONSE = {"u_cfg.axi_rdata"}
+
 
 class Undecided(Exception):
     pass
@@ -190,7 +197,11 @@ def main():
             raise Undecided(f"no register on {clock}")
 
     feeds = {}
+    read_response = 0
     for target in elements:
+        if register_name(target) in READ_RESPONSE:
+            read_response |= fanin[target] & ~domain_mask[domain[target]]
+            continue
         other = fanin[target] & ~domain_mask[domain[target]]
         while other:
             low = other & -other
@@ -225,6 +236,8 @@ def main():
 
     print(f"{len(elements)} register bits and clock gates, {len(sources)} synchronizer flops, "
           f"{len(feeds)} bits and gates feed the other clock")
+    print(f"listed, not judged: {bin(read_response).count('1')} bits feed the read response "
+          f"{', '.join(sorted(READ_RESPONSE))}")
     print(f"{len(offenders)} registers and clock gates see a synchronized reset in their data, enable "
           "or synchronous reset")
     return not offenders

@@ -229,13 +229,15 @@ other clock that it feeds, and the last line is `RESET PATHS PASS` or
 clock that cannot be traced to its port fails the check. The check does not
 see logic masking, so a path that no input state can open still counts.
 
-With the mended `kva_cfg`, the LOW_THRESHOLD registers and their clock
-gates and the clear strobes take the configuration reset through two
-cfg_clk flops and pass. The check still fails at both levels on the
-core_clk registers that the read channel samples (the counters, the
-exhausted and overflow flags, the free count, the low flag and the
-initialization flags behind `STATUS.ready`), which take the synchronized
-core reset as a synchronous reset.
+The configuration read response (`axi_rdata`) samples core_clk registers
+that take the synchronized core reset as a synchronous reset (the counters,
+the exhausted and overflow flags, the free count, the low flag and the
+initialization flags behind `STATUS.ready`). The response keeps nothing, so
+these crossings are listed by the check and not judged. A read whose data
+is taken at the core_clk edge where a core reset asserts can return a
+mixture of old and reset values, and a bit of it can be metastable at that
+edge. This is a known weakness, stated in the Interface Specification
+(Resets and initialization).
 
 ## Documents
 
