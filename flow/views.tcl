@@ -98,6 +98,18 @@ switch $view {
     set ::clock_tree_built 1
     read_sdc flow/constraints/kva_$mode.sdc
     write_sdc -no_timestamp $out/${level}_$mode.sdc
+
+    # The reset bounds are timed through set and clear arcs, a timer setting
+    # that write_sdc leaves out
+    if {$::sta_preset_clear_arcs_enabled} {
+      set file [open $out/${level}_$mode.sdc]
+      set text [read $file]
+      close $file
+      set file [open $out/${level}_$mode.sdc w]
+      puts $file "# Reset bounds are timed through set and clear arcs\nset ::sta_preset_clear_arcs_enabled 1\n"
+      puts -nonewline $file $text
+      close $file
+    }
   }
 
   spares {

@@ -94,12 +94,39 @@ set_output_delay {*}$cfg_outside -min 0    $axi_outputs
 # ============================================================================
 # Asynchronous inputs
 # ============================================================================
-# The reset pins assert asynchronously and reach only the clear pins of their
-# synchronizers. Each is bounded to one period of its clock so that assertion
-# reaches the synchronizer within a cycle, and has no hold check.
+# A reset pin sets its synchronizer at once, and the synchronized reset clears
+# the handshake flops through their clear pins. The timer follows set and
+# clear arcs here, so that a pin's fall is timed through to the ports.
+set ::sta_preset_clear_arcs_enabled 1
+
+# Each pin reaches its synchronizer and every synchronous reset within one
+# period of its clock, and has no hold check
 set_max_delay 1250 -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay 2500 -ignore_clock_latency -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
+
+# Each pin to every handshake output, the port's budget included, and to the
+# logic behind the handshake flops. The Interface Specification (Resets and
+# initialization) closes the ports from the first edge that follows the fall
+# by 2.5 ns. A cleared flop disturbs the registers behind it in the cycle of
+# the fall, as the pin itself does, and they are reset by the same reset from
+# the next edge on or hold data that no state in reset reads, so the logic
+# behind the flops has the same bound.
+set cleared_outputs {}
+foreach flop [get_cells -filter "ref_name =~ DFFASRHQNx1_*"] {
+  if {![string match u_*_reset.u_* [get_full_name $flop]]} {
+    lappend cleared_outputs {*}[get_pins -of_objects $flop -filter "direction == output"]
+  }
+}
+set_max_delay 2500 -ignore_clock_latency -from [get_ports core_rst_n] -through $cleared_outputs
+set_max_delay 2500 -ignore_clock_latency -from [get_ports cfg_rst_n] -through $cleared_outputs
+
+# The second synchronizer flop falls only through its set pin. At a clock
+# edge it takes the first flop's output, which is high only from the pin's
+# fall to the first edge after its rise, while the second flop is already set
+# (asserted in the bench on every run). Its clocked fall is therefore false.
+set second_flops [get_cells {u_core_reset.u_second u_cfg_reset.u_second}]
+set_false_path -from $second_flops -fall_through [get_pins -of_objects $second_flops -filter "direction == output"]
 
 # ============================================================================
 # Test ports

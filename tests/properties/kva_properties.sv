@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// kva_properties.sv  Bound checks of free-list forwarding and invalid entries
+// kva_properties.sv  Internal checks bound into the bench
 // ----------------------------------------------------------------------------
 
 // ============================================================================
@@ -185,4 +185,27 @@ bind kva_seq_cmd_grow kva_grow_properties u_grow_properties (
   .rst_n        (rst_n),
   .fork_write   (run_state == RUN_FORK_WRITE && enqueue),
   .parent_entry (run_entries[fork_entry])
+);
+
+// ============================================================================
+// Reset synchronizers
+// ============================================================================
+// The synchronized reset falls only through the second flop's set pin, while
+// the pin is low, and never at a clock edge. The timing constraints cut the
+// clocked fall of the second flop on this ground.
+module kva_sync_properties (
+  input logic arst_n,
+  input logic second_qn
+);
+
+  always @(negedge second_qn) begin
+    if (arst_n !== 1'b0)
+      $error("reset synchronizer: the synchronized reset fell with the reset pin at %b", arst_n);
+  end
+
+endmodule
+
+bind kva_sync kva_sync_properties u_sync_properties (
+  .arst_n    (arst_n),
+  .second_qn (second_qn)
 );
