@@ -297,7 +297,9 @@ Reset                  Effect
                        translation, queued command, owed response, completion, copy
                        command and counter is dropped. The configuration registers and
                        the AXI4-Lite port keep working, and a read shows the core-domain
-                       values as in reset.
+                       values as in reset. A read whose data is taken at the core_clk
+                       edge where the reset asserts may return a mixture of old and
+                       reset values.
 ``cfg_rst_n`` alone    An AXI4-Lite transfer in progress is dropped without response, and
                        LOW_THRESHOLD returns to 64. Core traffic goes on.
 Both                   Both of the above.

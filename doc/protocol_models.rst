@@ -244,8 +244,8 @@ accepted command on its sequences has started
 fork that creates it)
 The queue drains from every state, so         liveness
 refused commands cannot fill it and a release
-of another sequence can always enter and
-complete
+of another sequence can enter and complete
+while the copy port takes commands
 Every refused command is eventually retried,  liveness
 cancelled or completed
 Every accepted command completes exactly      invariant and assertion

@@ -522,14 +522,17 @@ of the parked command's, so completions of one sequence can leave out of
 acceptance order, and the tag identifies the command. A release of a parked
 sequence first queues the completion CANCELLED with the parked command's tag
 from the descriptor and then runs as usual, freeing the blocks the parked
-append had added.
+append had added. The release engine queues no completion while that
+CANCELLED waits, so it always leaves first.
 
 A parked command is retried from its descriptor when the queue has no command
 to pick, no fence is active or waiting, the lookup and check stages and the
 grow engine's next-command register are empty, and the allocator holds a
 page. A pointer steps through the 128 sequences one per cycle and stops at a
-parked one, so retries go round robin. A retried command that is refused again
-parks again and counts another refusal.
+parked one, so retries go round robin. A fenced retry that meets a running
+engine or a waiting completion waits in the check stage until they are done,
+so it keeps its turn. A retried command that is refused again parks again and
+counts another refusal.
 
 Allocator
 =========
@@ -1125,9 +1128,8 @@ slack for the detour, and spare clusters are dense where the edits land.
 A new-sequence append refused in A1 parks like any refused append, so it
 holds no queue entry, and running sequences go on without a limit from the
 queue depth. While it stays parked, its sequence answers BUSY, except to a
-release. It is retried whenever the grow engine is idle and a page is
-available, and while the low flag stays set each retry parks it again and
-counts another refusal in ``REFUSALS``.
+release. It is retried as in Parking, and while the low flag stays set each
+retry parks it again and counts another refusal in ``REFUSALS``.
 
 The edit is a scripted ECO on A0's routed database. The RTL change is a patch
 that the build applies to a copy, the result is proved equivalent to the
