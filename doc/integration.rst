@@ -311,9 +311,15 @@ The resets and the static test controls are given in the following table.
 Either reset may be asserted while the other domain is in a transfer. The
 core-domain ports stay closed after ``core_rst_n`` rises until
 initialization ends, within 300 core_clk cycles, and ``STATUS.ready`` shows
-the end of it. The reset pins are timed inside the block to reach their
-synchronizers within one period of their clock and have no hold check, so
-the chip needs no timing relation between a reset and its clock.
+the end of it. The reset pins are timed inside the block, with no hold
+check. Each reaches its synchronizer and every synchronous reset within one
+period of its clock, and every handshake output of its domain within 2.5 ns
+less that port's budget, so the output is low at the chip's registers at the
+first edge at least 2.5 ns after the fall. A reset pin may fall at any time
+against its clock and rise at any time, since its synchronizer releases on
+the clock. The chip must treat a transfer at an edge less than 2.5 ns after
+the fall as possible, and must hold the pin low for its minimum pulse
+width.
 
 Only the functional and the shift modes are timed. Capture with
 ``test_mode`` high and ``scan_en`` low is not among the signed-off modes.

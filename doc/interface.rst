@@ -279,9 +279,12 @@ Resets and initialization
 =========================
 
 Each domain has its own active-low reset, which asserts at once and releases
-on the domain's clock. From the first rising edge of a clock after its reset
-pin falls, no port of that domain accepts or offers a transfer, so every
-ready and valid that the block drives on that domain is low. The core-domain
+on the domain's clock. From the first rising edge of a clock that comes at
+least 2.5 ns after its reset pin falls, no port of that domain accepts or
+offers a transfer, so every ready and valid that the block drives on that
+domain is low there. That is the third core_clk edge or the second cfg_clk
+edge after the fall at the latest. At an earlier edge a transfer may still
+take place. The core-domain
 ports stay closed after ``core_rst_n`` rises until initialization has cleared
 the table, filled the free pool and cleared the counts and descriptors, which
 takes at most 300 core_clk cycles. ``STATUS.ready`` shows the end of it.
@@ -341,8 +344,8 @@ Two commands naming one sequence          Run in acceptance order
 Commands naming no common sequence        Either order
 Command to a sequence with a parked       BUSY, or for a release CANCELLED and then the
 command                                   release
-Reset during a transfer                   The transfer does not happen; nothing is offered
-                                          or accepted from the first edge after the pin falls
+Reset during a transfer                   Nothing is offered or accepted from the first edge
+                                          at least 2.5 ns after the pin falls
 AXI read of a counter while it counts     The value at one core_clk edge between the read
                                           address handshake and the read data
 AXI read and write of one register in     The read returns the old value

@@ -682,6 +682,11 @@ Each domain has an active-low reset pin and a synchronizer (``kva_sync``, two
 ``DFFASRHQNx1``) that asserts at once and releases on the second edge of its
 domain's clock. The flops that drive handshake outputs are cleared
 asynchronously by it, and every other flop takes it as a synchronous reset.
+The cfg_clk registers that the core reads (``LOW_THRESHOLD`` with its clock
+gates and the strobes of ``COUNTER_CLEAR`` and the W1C of ``STATUS``) take the
+configuration reset through two more cfg_clk flops. The synchronized reset
+asserts between edges, and the core runs on through a configuration reset,
+so these registers must see it only at an edge, as they see a write.
 The port view is given in the Hongze-KVA Interface Specification, section
 "Resets and initialization". The internal effect is given in the following
 table.
@@ -703,8 +708,8 @@ table.
        return their reset values.
    * - ``cfg_rst_n`` alone
      - AXI4-Lite handshake outputs drop at once, and a transfer in progress is
-       dropped. ``LOW_THRESHOLD`` returns to 64, and the low flag follows at
-       the next core_clk edge. ``LOW_THRESHOLD`` is loaded through its
+       dropped. ``LOW_THRESHOLD`` returns to 64 two cfg_clk edges later, and
+       the low flag follows at the next core_clk edge. ``LOW_THRESHOLD`` is loaded through its
        clock gate, which is enabled during reset, so the reset needs a
        cfg_clk edge. A write whose strobe into the core domain has been issued
        still acts, because the strobe register is cleared only at a cfg_clk
@@ -717,8 +722,10 @@ The minimum length of ``core_rst_n`` is 2 core_clk cycles and of
 ``cfg_rst_n`` 2 cfg_clk cycles. Since the synchronizer asserts with the pin
 and releases on the second edge after it, a pulse of that length holds the
 synchronized reset over at least three edges of its own clock. That is more
-than the one edge that every synchronous flop needs, and for cfg_clk it
-includes the edge at which the ``LOW_THRESHOLD`` reset value is loaded. A
+than the one edge that every synchronous flop needs. The delayed reset of
+the registers that the core reads is held over as many cfg_clk edges, two
+edges later, and they include the edge at which the ``LOW_THRESHOLD`` reset
+value is loaded. A
 core reset clears only core_clk flops, including the counters and status
 flops in ``kva_cfg``. No pipeline or handshake needs a flush, because every
 control flop is cleared directly.
@@ -757,8 +764,10 @@ The four synchronizer flops and the 24 flops that drive handshake outputs are
 and ``gather_rsp_valid`` of the eight lanes, ``seq_cmd_ready``,
 ``seq_cpl_valid``, ``copy_valid``, ``axi_awready``, ``axi_wready``,
 ``axi_bvalid``, ``axi_arready`` and ``axi_rvalid``. They must clear
-asynchronously so that a port is closed from the first edge
+asynchronously so that a port is closed from the first edge at least 2.5 ns
 after its reset pin falls, and no ASAP7 scan flop has an asynchronous clear.
+The functional constraints time the set and clear arcs and bound each pin to
+every handshake output to 2.5 ns, the port's budget included.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``kva_clock_gate``, with the
 test enable on ``scan_en`` so that every gated flop shifts. They gate the lane
