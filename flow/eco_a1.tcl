@@ -423,6 +423,38 @@ proc any_of {change literals name} {
   return [spare_gate $change NAND2 [list A $left B $right] $name "$name = !(${name}_a & ${name}_b)"]
 }
 
+# A net that is 1 when every net is 1, as a tree of NAND2 and NOR2
+proc all_of {change nets name} {
+  set count [llength $nets]
+  if {$count == 1} {
+    return [lindex $nets 0]
+  }
+  if {$count == 2} {
+    set both_n [not_all $change $nets ${name}_n]
+    return [spare_gate $change INV [list A $both_n] $name "$name = !${name}_n"]
+  }
+  set half  [expr {$count / 2}]
+  set left  [not_all $change [lrange $nets 0 [expr {$half - 1}]] ${name}_a]
+  set right [not_all $change [lrange $nets $half end] ${name}_b]
+  return [spare_gate $change NOR2 [list A $left B $right] $name "$name = !(${name}_a | ${name}_b)"]
+}
+
+# A net that is 0 when every net is 1
+proc not_all {change nets name} {
+  set count [llength $nets]
+  if {$count == 1} {
+    return [spare_gate $change INV [list A [lindex $nets 0]] $name "$name = ![[lindex $nets 0] getName]"]
+  }
+  if {$count == 2} {
+    return [spare_gate $change NAND2 [list A [lindex $nets 0] B [lindex $nets 1]] $name \
+      "$name = !([[lindex $nets 0] getName] & [[lindex $nets 1] getName])"]
+  }
+  set half  [expr {$count / 2}]
+  set left  [all_of $change [lrange $nets 0 [expr {$half - 1}]] ${name}_a]
+  set right [all_of $change [lrange $nets $half end] ${name}_b]
+  return [spare_gate $change NAND2 [list A $left B $right] $name "$name = !(${name}_a & ${name}_b)"]
+}
+
 # A distant net reaches a point through pairs of spare inverters spread
 # evenly on the way, so that no stage drives more than the reach
 set repeater_reach 40.0
@@ -787,36 +819,85 @@ foreach net [buffer_tree [domain_reset u_core_reset]] {
 puts "eco_a1: core reset taken from [$core_reset getName]"
 
 # The clear strobe takes every condition of the exhausted bit's strobe, the
-# write data bit 2 replaced by bit 3. Its D is the inverse of an OR tree.
-proc or_leaves {net} {
-  set driver [driver_of $net]
-  if {$driver ne "NULL" && [regexp {^OR[2-5]x} [[[$driver getInst] getMaster] getName]] && [llength [load_pins $net]] == 1} {
-    set leaves {}
-    foreach iterm [[$driver getInst] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend leaves {*}[or_leaves [$iterm getNet]]
-      }
-    }
-    return $leaves
+# write data bit 2 replaced by bit 3. The strobe's D is taken apart only
+# along the gates that lead to bit 2, into terms that must each be 1 or 0.
+# Every other term is a net that A0 already has.
+proc reaches {net targets depth} {
+  if {[lsearch -exact $targets $net] >= 0} {
+    return 1
   }
-  return [list $net]
+  set driver [driver_of $net]
+  if {$depth == 0 || $driver eq "NULL" || [is_register [$driver getInst]]} {
+    return 0
+  }
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [reaches [$iterm getNet] $targets [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc strobe_terms {net value targets} {
+  if {[lsearch -exact $targets $net] >= 0 || ![reaches $net $targets 8]} {
+    return [list [list $net $value]]
+  }
+  set inst   [[driver_of $net] getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(BUF|HB)} $master]} {
+    set need $value
+  } elseif {[string match INV* $master]} {
+    set need [expr {!$value}]
+  } elseif {$value && [regexp {^AND[2-5]x} $master]} {
+    set need 1
+  } elseif {$value && [regexp {^NOR[2-5]x} $master]} {
+    set need 0
+  } elseif {!$value && [regexp {^OR[2-5]x} $master]} {
+    set need 0
+  } elseif {!$value && [regexp {^NAND[2-5]x} $master]} {
+    set need 1
+  } else {
+    error "eco_a1: the exhausted strobe reaches write data bit 2 through $master, which is not one term"
+  }
+  set terms {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend terms {*}[strobe_terms [$iterm getNet] $need $targets]
+    }
+  }
+  return $terms
 }
 
 set exhausted_d [pin_net [find_inst u_cfg.exhausted_clear\$_SDFF_PN0_] D]
-set inverter    [driver_of $exhausted_d]
-if {![string match INV* [[[$inverter getInst] getMaster] getName]]} {
-  error "eco_a1: the exhausted strobe's D is not an inverted OR tree"
+set data2_n     [register_qn "u_cfg.write_data\[2\]\$_DFF_P_"]
+set data3_n     [register_qn "u_cfg.write_data\[3\]\$_DFF_P_"]
+set data2_nets  [buffer_tree $data2_n]
+set high {}
+set low  {}
+set replaced 0
+foreach term [strobe_terms $exhausted_d 1 $data2_nets] {
+  lassign $term net value
+  if {[lsearch -exact $data2_nets $net] >= 0} {
+    if {$value != 0} {
+      error "eco_a1: the exhausted strobe takes write data bit 2 inverted"
+    }
+    set net $data3_n
+    incr replaced
+  }
+  if {$value} {
+    lappend high $net
+  } else {
+    lappend low $net
+  }
 }
-set data2_n [register_qn "u_cfg.write_data\[2\]\$_DFF_P_"]
-set data3_n [register_qn "u_cfg.write_data\[3\]\$_DFF_P_"]
-set leaves  [or_leaves [pin_net [$inverter getInst] A]]
-set index   [lsearch -exact $leaves $data2_n]
-if {$index < 0} {
-  error "eco_a1: write data bit 2 is not among the exhausted strobe's terms"
+if {$replaced != 1} {
+  error "eco_a1: write data bit 2 is $replaced terms of the exhausted strobe, not one"
 }
-set leaves [lreplace $leaves $index $index $data3_n]
-puts "eco_a1: overflow strobe terms [lmap net $leaves { $net getName }]"
-set clear_d  [none_of 2 $leaves overflow_clear_next]
+puts "eco_a1: overflow strobe terms high [lmap net $high { $net getName }], low [lmap net $low { $net getName }]"
+if {[llength $low]} {
+  lappend high [none_of 2 $low overflow_clear_low]
+}
+set clear_d  [all_of 2 $high overflow_clear_next]
 set clear    [spare_flop 2 cfg_clk "overflow_clear (cfg_clk)" [list [[driver_of $clear_d] getInst]]]
 reconnect [$clear findITerm D] $clear_d
 set clear_n  [pin_net $clear QN]
