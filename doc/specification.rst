@@ -463,7 +463,9 @@ The new page is never in the table before the copy handshake, and the source
 keeps its reference until that handshake. The source's count is read when the
 append starts. If the other sharer releases its reference during the copy
 wait, the append's own decrement frees the source. A low ``copy_ready``
-stalls the grow engine only, so releases go on.
+stalls the grow engine only, so releases in the queue go on. Appends and
+forks that wait behind the copy can fill the queue, and ``seq_cmd_ready`` then
+stays low until the copy is taken.
 
 Fork
 ----
@@ -510,7 +512,7 @@ blocks it has added stay in the table, and the drain slot writes the new
 length and last page into the descriptor together with the remaining tokens,
 tag and fence. The sequence's bit is set in the parked vector, the sequence is
 no longer held, and the command has left the queue. Refused commands therefore
-never fill the queue, and a release can always enter and free pages. Each park
+hold no queue entry and never keep a release out. Each park
 pulses the refusal event, which sets ``STATUS.exhausted`` and counts in
 ``REFUSALS``.
 
@@ -520,14 +522,17 @@ of the parked command's, so completions of one sequence can leave out of
 acceptance order, and the tag identifies the command. A release of a parked
 sequence first queues the completion CANCELLED with the parked command's tag
 from the descriptor and then runs as usual, freeing the blocks the parked
-append had added.
+append had added. The release engine queues no completion while that
+CANCELLED waits, so it always leaves first.
 
 A parked command is retried from its descriptor when the queue has no command
 to pick, no fence is active or waiting, the lookup and check stages and the
 grow engine's next-command register are empty, and the allocator holds a
 page. A pointer steps through the 128 sequences one per cycle and stops at a
-parked one, so retries go round robin. A retried command that is refused again
-parks again and counts another refusal.
+parked one, so retries go round robin. A fenced retry that meets a running
+engine or a waiting completion waits in the check stage until they are done,
+so it keeps its turn. A retried command that is refused again parks again and
+counts another refusal.
 
 Allocator
 =========
@@ -677,6 +682,11 @@ Each domain has an active-low reset pin and a synchronizer (``kva_sync``, two
 ``DFFASRHQNx1``) that asserts at once and releases on the second edge of its
 domain's clock. The flops that drive handshake outputs are cleared
 asynchronously by it, and every other flop takes it as a synchronous reset.
+The cfg_clk registers that the core reads (``LOW_THRESHOLD`` with its clock
+gates and the strobes of ``COUNTER_CLEAR`` and the W1C of ``STATUS``) take the
+configuration reset through two more cfg_clk flops. The synchronized reset
+asserts between edges, and the core runs on through a configuration reset,
+so these registers must see it only at an edge, as they see a write.
 The port view is given in the Hongze-KVA Interface Specification, section
 "Resets and initialization". The internal effect is given in the following
 table.
@@ -698,8 +708,8 @@ table.
        return their reset values.
    * - ``cfg_rst_n`` alone
      - AXI4-Lite handshake outputs drop at once, and a transfer in progress is
-       dropped. ``LOW_THRESHOLD`` returns to 64, and the low flag follows at
-       the next core_clk edge. ``LOW_THRESHOLD`` is loaded through its
+       dropped. ``LOW_THRESHOLD`` returns to 64 two cfg_clk edges later, and
+       the low flag follows at the next core_clk edge. ``LOW_THRESHOLD`` is loaded through its
        clock gate, which is enabled during reset, so the reset needs a
        cfg_clk edge. A write whose strobe into the core domain has been issued
        still acts, because the strobe register is cleared only at a cfg_clk
@@ -712,8 +722,10 @@ The minimum length of ``core_rst_n`` is 2 core_clk cycles and of
 ``cfg_rst_n`` 2 cfg_clk cycles. Since the synchronizer asserts with the pin
 and releases on the second edge after it, a pulse of that length holds the
 synchronized reset over at least three edges of its own clock. That is more
-than the one edge that every synchronous flop needs, and for cfg_clk it
-includes the edge at which the ``LOW_THRESHOLD`` reset value is loaded. A
+than the one edge that every synchronous flop needs. The delayed reset of
+the registers that the core reads is held over as many cfg_clk edges, two
+edges later, and they include the edge at which the ``LOW_THRESHOLD`` reset
+value is loaded. A
 core reset clears only core_clk flops, including the counters and status
 flops in ``kva_cfg``. No pipeline or handshake needs a flush, because every
 control flop is cleared directly.
@@ -752,8 +764,10 @@ The four synchronizer flops and the 24 flops that drive handshake outputs are
 and ``gather_rsp_valid`` of the eight lanes, ``seq_cmd_ready``,
 ``seq_cpl_valid``, ``copy_valid``, ``axi_awready``, ``axi_wready``,
 ``axi_bvalid``, ``axi_arready`` and ``axi_rvalid``. They must clear
-asynchronously so that a port is closed from the first edge
+asynchronously so that a port is closed from the first edge at least 2.5 ns
 after its reset pin falls, and no ASAP7 scan flop has an asynchronous clear.
+The functional constraints time the set and clear arcs and bound each pin to
+every handshake output to 2.5 ns, the port's budget included.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``kva_clock_gate``, with the
 test enable on ``scan_en`` so that every gated flop shifts. They gate the lane
@@ -1123,9 +1137,8 @@ slack for the detour, and spare clusters are dense where the edits land.
 A new-sequence append refused in A1 parks like any refused append, so it
 holds no queue entry, and running sequences go on without a limit from the
 queue depth. While it stays parked, its sequence answers BUSY, except to a
-release. It is retried whenever the grow engine is idle and a page is
-available, and while the low flag stays set each retry parks it again and
-counts another refusal in ``REFUSALS``.
+release. It is retried as in Parking, and while the low flag stays set each
+retry parks it again and counts another refusal in ``REFUSALS``.
 
 The edit is a scripted ECO on A0's routed database. The RTL change is a patch
 that the build applies to a copy, the result is proved equivalent to the
