@@ -93,7 +93,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  their reset values while the core is in reset, and a configuration reset
  alone does not clear them.
  
-@@ -345,6 +372,9 @@
+@@ -350,6 +377,9 @@
                                            address handshake and the read data
  AXI read and write of one register in     The read returns the old value
  the same cycle
@@ -103,7 +103,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  Write to LOW_THRESHOLD while the pool     The low flag follows the new threshold on the next
  changes                                   core_clk edge after the write
  ========================================  ======================================================
-@@ -363,11 +393,18 @@
+@@ -368,11 +398,18 @@
  Revision A1
  ===========
  
