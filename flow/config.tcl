@@ -85,6 +85,8 @@ set cfg_chains   1
 # ============================================================================
 set target_utilization 0.47
 set aspect_ratio       1.3
+set frozen_core_width  241.488
+set frozen_core_height 179.550
 set site_name          asap7sc7p5t
 set row_height         0.270
 set site_width         0.054

@@ -11,8 +11,11 @@ set dbu   [$block getDbUnitsPerMicron]
 # ============================================================================
 # Outline
 # ============================================================================
-# Core area is the synthesized cell area with scan plus the macro area at the
-# starting utilization, on a 1.3:1 rectangle with the long edge south.
+# The outline was set at RTL freeze from the synthesized cell area with scan
+# plus the macro area at 47% starting utilization, on a 1.3:1 rectangle with
+# the long edge south, widened to the bank array, its five channels and the
+# two register-file columns. It is frozen with the limits, so a later RTL
+# change keeps it, and the starting utilization is reported against it.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -24,32 +27,14 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [expr {sqrt($core_area / $aspect_ratio)}]
-set core_width  [expr {$core_height * $aspect_ratio}]
-
-# The bank array with its five channels and the two register-file columns
-# set the least core width. A narrower rectangle is widened at the same area,
-# so the utilization holds and the aspect ratio gives way.
-set bank_width    [expr {[[[ord::get_db] findMaster fakeram_256x64] getWidth] / double($dbu)}]
-set regfile_width [expr {[[[ord::get_db] findMaster fakeregfile_128x64] getWidth] / double($dbu)}]
-set array_width   [expr {8 * $bank_width + 2 * $outer_channel + 3 * $inner_channel \
-  + 2 * $regfile_width + $regfile_channel + 1.0}]
-if {$core_width < $array_width} {
-  puts [format "floorplan: %.2f um at aspect %.2f is narrower than the macros' %.2f um" \
-    $core_width $aspect_ratio $array_width]
-  set core_width  $array_width
-  set core_height [expr {$core_area / $core_width}]
-}
-
-# Snap to whole sites and rows
-set core_width  [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
+set core_width  $frozen_core_width
+set core_height $frozen_core_height
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, aspect %.3f" \
-  $cell_area $macro_area $core_width $core_height [expr {$core_width / $core_height}]]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, aspect %.3f, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {$core_width / $core_height}] \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan \
   -site      $site_name \
