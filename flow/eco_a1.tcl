@@ -580,6 +580,23 @@ foreach name [lsort [dict keys $critical]] {
 close $channel
 puts "eco_a1: [dict size $critical] nets on paths within $critical_setup_ps ps of setup or $critical_hold_ps ps of hold"
 
+# A net whose cone reaches one of the target nets within a few gates
+proc reaches {net targets depth} {
+  if {[lsearch -exact $targets $net] >= 0} {
+    return 1
+  }
+  set driver [driver_of $net]
+  if {$depth == 0 || $driver eq "NULL" || [is_register [$driver getInst]]} {
+    return 0
+  }
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [reaches [$iterm getNet] $targets [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # ============================================================================
 # Change 1: no page for a new sequence while the pool is low
 # ============================================================================
@@ -591,11 +608,15 @@ set request_n   [register_qn pop_request\$_SDFF_PN0_]
 set available_n [register_qn pop_available\$_SDFF_PN0_]
 set new_n       [register_qn pop_new_sequence\$_SDFF_PN0_]
 set available   [complement 1 $available_n available]
+set request_nets [buffer_tree $request_n]
 
+# A gate reads pop_request when an input's cone reaches the register, its
+# buffered copies included, within a few gates. Synthesis folds the request
+# into the gate's other inputs, through its complement too.
 proc reads_request {inst} {
-  global request_n
+  global request_nets
   foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] eq $request_n} {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [reaches [$iterm getNet] $request_nets 3]} {
       return 1
     }
   }
@@ -822,22 +843,6 @@ puts "eco_a1: core reset taken from [$core_reset getName]"
 # write data bit 2 replaced by bit 3. The strobe's D is taken apart only
 # along the gates that lead to bit 2, into terms that must each be 1 or 0.
 # Every other term is a net that A0 already has.
-proc reaches {net targets depth} {
-  if {[lsearch -exact $targets $net] >= 0} {
-    return 1
-  }
-  set driver [driver_of $net]
-  if {$depth == 0 || $driver eq "NULL" || [is_register [$driver getInst]]} {
-    return 0
-  }
-  foreach iterm [[$driver getInst] getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [reaches [$iterm getNet] $targets [expr {$depth - 1}]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 proc strobe_terms {net value targets} {
   if {[lsearch -exact $targets $net] >= 0 || ![reaches $net $targets 8]} {
     return [list [list $net $value]]
