@@ -828,7 +828,9 @@ The core area is the synthesized standard-cell area with scan plus the macro
 area, divided by the starting utilization of 47%. The outline is a rectangle
 of 1.3:1 with the long edge south. The planned figures are given in the
 following table. They are recomputed from the first synthesis and frozen with
-the RTL.
+the RTL. The frozen outline is a core of 241.488 x 179.55 um (die 245.808 x
+183.87 um), and the floorplan keeps it when the RTL changes later, with the
+starting utilization reported against it.
 
 .. list-table::
    :header-rows: 1

@@ -645,20 +645,26 @@ proc on_grant {iterm} {
   return 1
 }
 
+# An inverter on the availability or a buffered copy of it is passed
+# through, so that each of its loads is judged alone. Each grant pin keeps
+# the polarity of the net that it reads: 0 for pop_available's QN, 1 for
+# its complement.
 set grant_pins {}
 set kept_pins  {}
-foreach net [list $available_n $available] {
+proc classify {net polarity} {
+  global grant_pins kept_pins
   foreach iterm [logic_loads $net] {
-    if {[output_net [$iterm getInst]] eq $available} {
-      continue
-    }
-    if {[on_grant $iterm]} {
-      lappend grant_pins [list $net $iterm]
+    set inst [$iterm getInst]
+    if {[string match INV* [[$inst getMaster] getName]] && [output_net $inst] ne "NULL"} {
+      classify [output_net $inst] [expr {!$polarity}]
+    } elseif {[on_grant $iterm]} {
+      lappend grant_pins [list $polarity $iterm]
     } else {
       lappend kept_pins $iterm
     }
   }
 }
+classify $available_n 0
 if {[llength $grant_pins] == 0 || [llength $kept_pins] == 0} {
   error "eco_a1: grant loads [llength $grant_pins], other loads [llength $kept_pins]"
 }
@@ -674,8 +680,9 @@ set blocked   [spare_gate 1 INV [list A $blocked_n] grant_available \
   "grant_available = !grant_available_n" $anchors]
 
 foreach pair $grant_pins {
-  lassign $pair net iterm
-  reconnect $iterm [expr {$net eq $available_n ? $blocked_n : $blocked}]
+  lassign $pair polarity iterm
+  set net [$iterm getNet]
+  reconnect $iterm [expr {$polarity ? $blocked : $blocked_n}]
   puts "eco_a1: grant load [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved from [$net getName]"
 }
 foreach iterm $kept_pins {

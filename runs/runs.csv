@@ -30,3 +30,5 @@ r19,2026-12-25,2ac8fe8,signoff,17.6,0.0,10.5,0,0,8385,56062,50.2,second full bui
 t19a,2026-12-25,work tree,groute,8.6,0.0,-12.4,0,not run,,,,global route with -resistance_aware on r19's tree; clock nets with guides below M4 442 to 1; 1902 delay cells against 1621; taken into main; detailed route beside the A1 sign-off stopped by the out-of-memory killer; routed again alone with 0 violations: before the ECO core_clk skew 100.0 ps and 60.1 ps from the mean at SS (limit 62.5), macro clock slew 206.0 ps (limit 227)
 t19b,2026-12-25,work tree,cts,13.1,,0.4,,not run,,,,macro clock buffer at the feed net's pin nearest its macro; macro clock wire estimate 2959 to 2614 um; 1362 delay cells against 1345; not taken
 r19a,2026-12-25,0eccd59 files in r19's clone,signoff,17.5,0.0,10.5,0,0,8385,,50.2,A1 rebuilt on r19's A0 with the minimum-area pass; routing passes; sign-off fails only on its own stale pending row; check-final fails macro clock slew (358.3 ps) as on A0; XOR zero below V1
+r20,2026-12-25,fd7d24d A0 / 91c3c68 A1,signoff,28.8,0.0,10.0,0,0,8268,56168,49.8,mended RTL and reset constraints; A0 passes every check but the die area goal (45329 um2: the outline followed the synthesized area); core_clk skew 47.7 ps; 3086 hold cells; 17.00 mW; A1 edit used 8 and 27 spares but failed equivalence and gatesim (grant gates behind a buffered pop_request kept) and one M4 corner spacing
+t20a,2026-12-25,aa9d3c0 work tree,groute,-5.8,-5.8,-2.1,0,not run,,,,outline frozen at RTL freeze (core 241.488 x 179.55 um; 47.2% starting utilization) on the mended RTL at four threads; place +15.2 / +10.3; tree +2.7 / +2.4

@@ -50,30 +50,44 @@ own check. Its figures equal those of r13 and r14 (setup +3.5 ps, hold
 was not found. Both runs lie within the record check's tolerance of each
 other, as checked on A0 (see the run record).
 
-The flow at main has moved on from release 1.0 toward a release with
-fewer hold cells and more timing margin, and it is **not signed off**.
-Its second full build, run r19 at commit 2ac8fe8
-(`runs/r19_clean_build.rst`), passed every sign-off check and every own
-check at A0, with setup +17.6 ps at SS, hold +10.5 ps at FF, 2,991 hold
-delay cells and 56,062 standard cells. It was not released. Its A1 failed
-one routing item (an M2 piece under the minimum area where the A1 route
-met a kept A0 via). The A1 corner pass now lengthens such pieces, and A1
-built again on r19's A0 with it passed the routing check. Three release targets
-were missed (2,991 hold cells against at most 2,950, 96.7 ps of core_clk
-skew against 93.6 ps, and 17.06 mW of clock, sequential and combinational
-power against 16.95 mW), and a probe found the macro clock buffers, which
-stand at their feed drivers, driving wires of up to 160 um, two of them on
-M2 and M3 at up to 358 ps of slew at SS. check-final now holds every macro
-clock pin to the 227 ps that the macro view is characterized for, and
-fails r19's database. Global route now runs in its resistance-aware mode,
-which keeps the clock nets on M4 to M7. On r19's tree, routed in detail
-before the ECO, that brought the worst macro clock slew to 206 ps, with
-the registers 60.1 ps from the core_clk mean against the 62.5 ps limit
-(trial t19a), and no full build has run with it yet. The first full build, run r18
-(`runs/r18_recovery_build.rst`), failed on the port-register skew that
-the buffers caused where they first stood, at their macros. The open
-items are listed in `signoff/pending`. `make timing-causes` writes the
-hold cell and setup loss breakdown of a final database.
+Main has changed since release 1.0 and is **not signed off**. Its RTL
+mends three faults (commit ed1802e): a fenced retry that met a busy engine
+lost its turn, a release's completion could leave ahead of the CANCELLED of
+its parked command, and the configuration reset reached registers that the
+core reads between cfg_clk edges. The functional constraints now time each
+reset pin through its synchronizer to the handshake outputs (commit
+cd79f81), and the documents close the ports from the first edge at least
+2.5 ns after a reset pin falls. The bench has tests that fail on the RTL
+before the mend, CI runs the A1 bench, and `make check-reset-paths` shows
+the reset fault, which no simulation can.
+
+Run r20 (`runs/r20_mended_rtl.rst`) built both levels of it from an empty
+build folder with `make signoff`. A0 passed every sign-off check except the
+die-area goal (45,329 um2 against 45,200) and every own check, with setup
++28.8 ps at SS, hold +10.0 ps at FF and 47.7 ps of core_clk skew. A1
+failed. Its edit took 8 and 27 spare cells, but the new netlist folds the
+grant into gates that the query of change 1 does not take for grant gates,
+so the A1 layout is not equivalent to the patched RTL and four gate-level
+bench runs fail. A second build of A1 on r20's A0, with a query that
+follows the request's buffered copies, still failed equivalence, and
+missed setup (-24.2 ps) and slew on the new grant net. The query now also
+judges each load behind an inverter on the availability on its own, which
+no A1 build has run.
+The floorplan sized the outline from the synthesized cell area, and the
+mended RTL synthesized 37 um2 larger, which added two rows. The floorplan
+now keeps the outline frozen at RTL freeze (core 241.488 x 179.55 um), at a
+starting utilization of 47.2%. Trial t20a ran it through global route
+at four threads, with no overflow and setup -5.8 ps and hold -2.1 ps in
+the flow's own estimate after the stage's repair, against +9.1 ps and +0.8
+ps in r20 at eight threads. No full build has run with it.
+
+Release 1.0's flow was followed by a recovery of hold cells, clock skew and
+clock power (runs r18 and r19, `runs/r19_clean_build.rst`). Of its targets,
+r20 meets the skew (47.7 ps against 93.6 ps), and misses the hold delay
+cells (3,086 against at most 2,950) and the power outside the macros
+(17.00 mW against 16.95 mW). The open items are listed in
+`signoff/pending`. `make timing-causes` writes the hold cell and setup loss
+breakdown of a final database.
 
 A rebuild of release 1.0 does not repeat exactly. Cell mirroring broke
 ties in an order set by memory addresses, so clean builds of aaafa78 land
@@ -126,9 +140,13 @@ Every figure is from release run r15's sign-off or own checks (commit
 aaafa78), except the loop and grant slacks, which are from the flow's final
 report and the ECO's report of the same run.
 
-The RTL is frozen at commit 1d84359. The requirement's size of about
+The RTL was frozen at commit 1d84359 and has changed once since, at
+commit ed1802e, to mend three faults: a fenced retry that met a busy
+engine lost its turn, a release's completion could leave ahead of the
+CANCELLED of its parked command, and the configuration reset reached
+registers that the core reads between cfg_clk edges. The requirement's size of about
 48,000 instances is taken as the synthesized count (48,898 standard cells
-at `CACHE_ENTRIES` = 4, its lowest value). The final count and where its
+at `CACHE_ENTRIES` = 4, its lowest value, at the freeze). The final count and where its
 cells come from are given in the Hongze-KVA Block Specification, section
 Instance count. Nothing is added or removed to meet either figure.
 
