@@ -259,16 +259,31 @@ feeds both grant gates and the retry's gate, and the query judged it as a
 whole and kept it. The query now passes through such inverters and judges
 each load behind them. On r20's A0 it then moves six loads (``_82659_``,
 ``_49841_``, ``_49790_``, ``_84704_``, and ``_68576_`` and ``_49825_``
-behind the inverter) and keeps ``_75787_``, in 8 and 27 spare cells. No A1
-build has run with it. The grant net then drives six loads from one spare
-INV, whose slew and the setup path through it failed in the second build,
-so the edit also needs a buffer from the spares on that net.
+behind the inverter) and keeps ``_75787_``, in 8 and 27 spare cells.
+
+A third A1 build ran with it (commit 4006f6a's ``flow/eco_a1.tcl``, the
+same clone and floorplan files). Equivalence, the RTL comparison, every
+gate-level bench run and setup and hold passed. Sign-off printed them as
+FAIL only because the clone's pending rows, written for the second build,
+had nothing under them. What still fails:
+
+.. code-block:: text
+
+   fail slew/func/SS: 6 pins over; worst _84704_/A2 0.4895 ns (at most 0.32), spare_61_9/A 0.4131 ns (at most 0.32)
+   fail slew/func/TT: 1 pins over; worst _84704_/A2 0.3718 ns (at most 0.32)
+   fail rules/Lef58EolKeepOut/M4: 3 in .../signoff/kva_a1/routing/violations.txt: clknet_leaf_171_core_clk_regs and eco_a1_grant_available_n at 149.948 81.600 um, ...
+   fail rules/Lef58SpacingEndOfLine/M4: 1 in .../signoff/kva_a1/routing/violations.txt: clknet_leaf_171_core_clk_regs and eco_a1_grant_available_n at 149.948 81.612 um
+   fail die_area_um2: 45329 (at most 45200)
+
+The grant net drives six loads from one spare INV, so the edit needs a
+spare buffer on it. The corner pass mends corner spacing on M2 and M3
+only, and each build left one fault of a change-1 net on M4 or M5.
 
 Every A1 own check passed on the first build: check-final, check-spares,
 check-scan, check-xprop, check-properties-a1, check-reset-paths-a1 and
 check-xor (no difference on any layer below V1). The scan and four-state
 simulations do not exercise the grant, so they did not see the fault.
-SECOND_CHECKS
+The same seven own checks passed on the second build.
 
 Trial t20a
 ==========

@@ -32,3 +32,4 @@ t19b,2026-12-25,work tree,cts,13.1,,0.4,,not run,,,,macro clock buffer at the fe
 r19a,2026-12-25,0eccd59 files in r19's clone,signoff,17.5,0.0,10.5,0,0,8385,,50.2,A1 rebuilt on r19's A0 with the minimum-area pass; routing passes; sign-off fails only on its own stale pending row; check-final fails macro clock slew (358.3 ps) as on A0; XOR zero below V1
 r20,2026-12-25,fd7d24d A0 / 91c3c68 A1,signoff,28.8,0.0,10.0,0,0,8268,56168,49.8,mended RTL and reset constraints; A0 passes every check but the die area goal (45329 um2: the outline followed the synthesized area); core_clk skew 47.7 ps; 3086 hold cells; 17.00 mW; A1 edit used 8 and 27 spares but failed equivalence and gatesim (grant gates behind a buffered pop_request kept) and one M4 corner spacing
 t20a,2026-12-25,aa9d3c0 work tree,groute,-5.8,-5.8,-2.1,0,not run,,,,outline frozen at RTL freeze (core 241.488 x 179.55 um; 47.2% starting utilization) on the mended RTL at four threads; place +15.2 / +10.3; tree +2.7 / +2.4
+r20b,2026-12-25,4006f6a eco_a1.tcl in r20's clone,signoff,,,,0,0,8268,,49.8,third A1 build on r20's A0 with the grant query through buffered request copies and inverters; 8 and 27 spares; equivalence and rtl and gatesim and setup and hold pass; fails slew of the new grant net (489.5 ps at SS) and one M4 end-of-line spacing on it and the die area

@@ -65,14 +65,15 @@ Run r20 (`runs/r20_mended_rtl.rst`) built both levels of it from an empty
 build folder with `make signoff`. A0 passed every sign-off check except the
 die-area goal (45,329 um2 against 45,200) and every own check, with setup
 +28.8 ps at SS, hold +10.0 ps at FF and 47.7 ps of core_clk skew. A1
-failed. Its edit took 8 and 27 spare cells, but the new netlist folds the
-grant into gates that the query of change 1 does not take for grant gates,
-so the A1 layout is not equivalent to the patched RTL and four gate-level
-bench runs fail. A second build of A1 on r20's A0, with a query that
-follows the request's buffered copies, still failed equivalence, and
-missed setup (-24.2 ps) and slew on the new grant net. The query now also
-judges each load behind an inverter on the availability on its own, which
-no A1 build has run.
+took three builds on r20's A0. The new netlist folds the pop grant into
+gates on buffered copies of `pop_request` and behind an inverter of
+`pop_available`, which change 1's query did not find, so the first two A1
+layouts were not equivalent to the patched RTL. With the query that
+follows both (third build, 8 and 27 spare cells), equivalence, the RTL
+comparison, every gate-level bench run and setup and hold pass. A1 still
+fails the slew of the new grant net (six loads on one spare inverter, 489.5
+ps at SS), one end-of-line spacing on M4 between that net and a clock leaf,
+and the die area.
 The floorplan sized the outline from the synthesized cell area, and the
 mended RTL synthesized 37 um2 larger, which added two rows. The floorplan
 now keeps the outline frozen at RTL freeze (core 241.488 x 179.55 um), at a
