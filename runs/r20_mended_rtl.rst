@@ -265,9 +265,14 @@ A third A1 build ran with it (commit 4006f6a's ``flow/eco_a1.tcl``, the
 same clone and floorplan files). Equivalence, the RTL comparison, every
 gate-level bench run and setup and hold passed. Sign-off printed them as
 FAIL only because the clone's pending rows, written for the second build,
-had nothing under them. What still fails:
+had nothing under them. The record check compared with the figures that
+the second build had recorded in the clone (setup -24.2 ps against +28.8
+ps now); ``runs/signoff.csv`` in the repository keeps release 1.0's. A1
+setup is +28.8 ps at SS. What still fails:
 
 .. code-block:: text
+
+   kva_a1: SIGNOFF FAIL kva_a1 (not signed off): 22 passed; failed: gatesim, equiv, rtl, slack, record; open: routing, electrical, goals; not applicable: lock, antenna, rebuilt, levels
 
    fail slew/func/SS: 6 pins over; worst _84704_/A2 0.4895 ns (at most 0.32), spare_61_9/A 0.4131 ns (at most 0.32)
    fail slew/func/TT: 1 pins over; worst _84704_/A2 0.3718 ns (at most 0.32)
