@@ -74,6 +74,7 @@ comparison, every gate-level bench run and setup and hold pass. A1 still
 fails the slew of the new grant net (six loads on one spare inverter, 489.5
 ps at SS), one end-of-line spacing on M4 between that net and a clock leaf,
 and the die area.
+
 The floorplan sized the outline from the synthesized cell area, and the
 mended RTL synthesized 37 um2 larger, which added two rows. The floorplan
 now keeps the outline frozen at RTL freeze (core 241.488 x 179.55 um), at a
