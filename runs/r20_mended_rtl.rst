@@ -288,7 +288,8 @@ Every A1 own check passed on the first build: check-final, check-spares,
 check-scan, check-xprop, check-properties-a1, check-reset-paths-a1 and
 check-xor (no difference on any layer below V1). The scan and four-state
 simulations do not exercise the grant, so they did not see the fault.
-The same seven own checks passed on the second build.
+The same seven own checks passed on the second and on the third build,
+the layout XOR each time with no difference below V1.
 
 Trial t20a
 ==========

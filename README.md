@@ -70,7 +70,8 @@ gates on buffered copies of `pop_request` and behind an inverter of
 `pop_available`, which change 1's query did not find, so the first two A1
 layouts were not equivalent to the patched RTL. With the query that
 follows both (third build, 8 and 27 spare cells), equivalence, the RTL
-comparison, every gate-level bench run and setup and hold pass. A1 still
+comparison, every gate-level bench run, setup and hold and every A1 own
+check pass, the layout XOR with no difference below V1. A1 still
 fails the slew of the new grant net (six loads on one spare inverter, 489.5
 ps at SS), one end-of-line spacing on M4 between that net and a clock leaf,
 and the die area.
