@@ -1150,7 +1150,10 @@ layer below V1 against A0's GDS must show no difference.
 The ECO finds every object by query: registers by their synthesized names,
 the nets of the edit by the Liberty functions of their cones, and spares
 by their cluster names and tied inputs. Each gate of a change takes the
-nearest free spare of its kind. No cell is added, moved or resized, and a
+nearest free spare of its kind. A grant load more than 60 um from the
+median position of the grant loads is reached through a chain of spare
+inverters, one pair for each 120 um, so that the gates stay among the near
+loads and no spare drives the long wire alone. No cell is added, moved or resized, and a
 spare flop is used only on a clock leaf that reaches its port through
 buffers and inverters alone, so it stays on its chain.
 

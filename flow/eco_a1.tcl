@@ -669,21 +669,53 @@ if {[llength $grant_pins] == 0 || [llength $kept_pins] == 0} {
   error "eco_a1: grant loads [llength $grant_pins], other loads [llength $kept_pins]"
 }
 
+# A grant load far from the others is left out of the gates' placement and
+# is reached through repeaters, since one spare gate cannot drive that wire
+# within the slew limit. The centre is a median, so that one far load does
+# not pull it.
+proc median {values} {
+  set sorted [lsort -real $values]
+  set count  [llength $sorted]
+  expr {([lindex $sorted [expr {($count - 1) / 2}]] + [lindex $sorted [expr {$count / 2}]]) / 2.0}
+}
+set points [lmap pair $grant_pins { location [[lindex $pair 1] getInst] }]
+set centre_x [median [lmap point $points { lindex $point 0 }]]
+set centre_y [median [lmap point $points { lindex $point 1 }]]
+set near_pins {}
+set far_pins  {}
+foreach pair $grant_pins point $points {
+  lassign $point x y
+  if {abs($x - $centre_x) + abs($y - $centre_y) > $clone_reach} {
+    lappend far_pins $pair
+  } else {
+    lappend near_pins $pair
+  }
+}
+
 # Qualified availability, pop_available and not (pop_new_sequence and low_free).
 # low_free is registered beside the status logic, far from the grant, and is
 # cloned beside it.
-set anchors   [lmap pair $grant_pins { [lindex $pair 1] getInst }]
+set anchors   [lmap pair $near_pins { [lindex $pair 1] getInst }]
 set low_near  [near_register 1 low_free\$_SDFF_PN0_ [middle $anchors]]
 set blocked_n [spare_gate 1 OAI21 [list A1 $new_n A2 $low_near B $available] grant_available_n \
   "grant_available_n = !(pop_available & !(pop_new_sequence & low_free))" $anchors]
 set blocked   [spare_gate 1 INV [list A $blocked_n] grant_available \
   "grant_available = !grant_available_n" $anchors]
 
-foreach pair $grant_pins {
+foreach pair $near_pins {
   lassign $pair polarity iterm
   set net [$iterm getNet]
   reconnect $iterm [expr {$polarity ? $blocked : $blocked_n}]
   puts "eco_a1: grant load [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved from [$net getName]"
+}
+set index 0
+foreach pair $far_pins {
+  lassign $pair polarity iterm
+  set net [$iterm getNet]
+  incr index
+  set source [expr {$polarity ? $blocked : $blocked_n}]
+  reconnect $iterm [repeated 1 $source [location [$iterm getInst]] grant_far_$index]
+  puts "eco_a1: grant load [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved from [$net getName] through repeaters"
 }
 foreach iterm $kept_pins {
   puts "eco_a1: availability load [[$iterm getInst] getName]/[[$iterm getMTerm] getName] kept"
