@@ -12,7 +12,7 @@ r10,2026-12-23,52e9f35,eco,8.6,0.0,-7.3,0,0,8361,55837,50.2,ECO on one extracted
 r11,2026-12-23,1155db2,eco,2.3,0.0,-17.8,0,0,8680,58954,50.9,new grid to both core edges and bumps to the east edge; a buffer per macro clock pin; make signoff passes ir and clock slew; 3 hold endpoints and 1 slew pin left by the ECO's full route
 r12,2026-12-23,7b01895,hold,,,,,stopped,,,,hold round on r11's routed ECO database with an incremental route; 2.0 million router violations in the first pass and a stop on a port net; taken out
 r13,2026-12-23,cd5250d,signoff,3.5,0.0,1.8,0,0,8683,58983,50.9,clean build; threshold swaps after the ECO route (12 launching flops and 9 clock drivers) take hold from -19.0 to +1.8 ps with no wire change; make signoff-kva gives SIGNOFF PASS with every own check passing
-r13-a1,2026-12-23,cd5250d,a1 signoff,3.5,0.0,1.8,0,4,8683,58983,50.9,A1 metal-only ECO on r13's A0 (7 and 22 spares); timing and equivalence pass; 64 V1 vias change M1 (XOR 165 on M1) and 12 corner spacings, so A1 is not signed off
+r13-a1,2026-12-23,cd5250d,a1 signoff,3.5,0.0,1.8,0,4,8683,58983,50.9,A1 metal-only ECO on r13's A0 (7 and 22 spares); timing and equivalence pass; 64 V1 vias change M1 (XOR 165 on M1) and 12 corner spacings; so A1 is not signed off
 r14,2026-12-23,aaafa78,a1 signoff,3.5,0.0,1.8,0,0,8683,58983,50.9,A1 on r13's A0 with every changed pin on its A0 V1 via and 27 corner spacings mended by line-end patches; XOR 0 below V1; SIGNOFF PASS at kva_a1 with every own check passing
 r15,2026-12-23,aaafa78,signoff,6.7,0.0,0.4,0,0,8684,58990,50.9,release run: A0 from an empty build folder in a fresh clone; SIGNOFF PASS at kva with every own check passing; --release passes
 r15-a1,2026-12-23,aaafa78,a1 signoff,6.7,0.0,0.4,0,0,8684,58990,50.9,release run: A1 on r15's A0 (7 and 22 spares; 24 corner spacings mended by patches); XOR 0 below V1; SIGNOFF PASS at kva_a1 with every own check passing
@@ -27,9 +27,10 @@ t18e,2026-12-24,work tree,cts,3.5,,-2.5,,not run,,,,clock gates moved onto the r
 t18g,2026-12-24,work tree,cts,-0.3,,1.5,,not run,,,,65 balance buffers in front of early clock gates; 1269 hold insertions against 332; not taken
 t18h,2026-12-24,work tree,route,-1.2,-6.3,-20.5,0,0,,54693,,macro clock buffers at their feed net's driver; tree stage 1345 delay cells against 2299 and skew estimate 132.9 ps against 192.1; taken into main; routed (0 violations) before the ECO check-final read core_clk skew 96.5 ps and 56.0 ps from the mean at SS (limit 62.5); timing figures are global route
 r19,2026-12-25,2ac8fe8,signoff,17.6,0.0,10.5,0,0,8385,56062,50.2,second full build of the recovery flow; every A0 check passes but four stale pending rows; 2991 hold cells; skew 96.7 ps; power 17.06 mW; macro clock pins up to 358 ps slew (new check-final item fails); A1 routing fails one M2 minimum area at a kept A0 via
-t19a,2026-12-25,work tree,groute,8.6,0.0,-12.4,0,not run,,,,global route with -resistance_aware on r19's tree; clock nets with guides below M4 442 to 1; 1902 delay cells against 1621; taken into main; detailed route beside the A1 sign-off stopped by the out-of-memory killer; routed again alone with 0 violations: before the ECO core_clk skew 100.0 ps and 60.1 ps from the mean at SS (limit 62.5), macro clock slew 206.0 ps (limit 227)
+t19a,2026-12-25,work tree,groute,8.6,0.0,-12.4,0,not run,,,,global route with -resistance_aware on r19's tree; clock nets with guides below M4 442 to 1; 1902 delay cells against 1621; taken into main; detailed route beside the A1 sign-off stopped by the out-of-memory killer; routed again alone with 0 violations: before the ECO core_clk skew 100.0 ps and 60.1 ps from the mean at SS (limit 62.5); macro clock slew 206.0 ps (limit 227)
 t19b,2026-12-25,work tree,cts,13.1,,0.4,,not run,,,,macro clock buffer at the feed net's pin nearest its macro; macro clock wire estimate 2959 to 2614 um; 1362 delay cells against 1345; not taken
 r19a,2026-12-25,0eccd59 files in r19's clone,signoff,17.5,0.0,10.5,0,0,8385,,50.2,A1 rebuilt on r19's A0 with the minimum-area pass; routing passes; sign-off fails only on its own stale pending row; check-final fails macro clock slew (358.3 ps) as on A0; XOR zero below V1
 r20,2026-12-25,fd7d24d A0 / 91c3c68 A1,signoff,28.8,0.0,10.0,0,0,8268,56168,49.8,mended RTL and reset constraints; A0 passes every check but the die area goal (45329 um2: the outline followed the synthesized area); core_clk skew 47.7 ps; 3086 hold cells; 17.00 mW; A1 edit used 8 and 27 spares but failed equivalence and gatesim (grant gates behind a buffered pop_request kept) and one M4 corner spacing
 t20a,2026-12-25,aa9d3c0 work tree,groute,-5.8,-5.8,-2.1,0,not run,,,,outline frozen at RTL freeze (core 241.488 x 179.55 um; 47.2% starting utilization) on the mended RTL at four threads; place +15.2 / +10.3; tree +2.7 / +2.4
 r20b,2026-12-25,4006f6a eco_a1.tcl in r20's clone,signoff,,,,0,0,8268,,49.8,third A1 build on r20's A0 with the grant query through buffered request copies and inverters; 8 and 27 spares; equivalence and rtl and gatesim and setup and hold pass; fails slew of the new grant net (489.5 ps at SS) and one M4 end-of-line spacing on it and the die area
+t21a,2026-12-25,3ee9612 eco_a1.tcl on r20's A0,signoff --only,28.8,0.0,9.8,0,not run,8268,,49.8,A1 change 1 reaches its far grant load through two spare inverter pairs (12 and 27 spares); electrical and routing and equiv and slack pass; grant_available_n setup 175.2 ps (was 52.0); no M4 fault on the new wires
