@@ -1172,8 +1172,10 @@ line end that stops short of a held line end on the next track is
 extended past it by a patch that keeps the spacing, end-of-line and
 keep-out rules. Any other case reroutes the held net with the changed ones
 in a further pass, except supplies, clocks and nets on paths within 25 ps
-of setup or 12 ps of hold, whose corners the new wires keep out of. The
-routed nets, their A0 vias and the patches are spliced into the patched
+of setup or 12 ps of hold, whose corners the new wires keep out of. A
+violation that the router leaves against a held net that may be rerouted
+sends that net into the next pass in the same way, and any other stops
+the ECO. The routed nets, their A0 vias and the patches are spliced into the patched
 DEF, and the final DEF must hold A0's components, pins, supplies and every
 other net unchanged.
 

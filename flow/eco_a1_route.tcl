@@ -230,6 +230,31 @@ if {[file exists $keepouts]} {
 }
 
 # ============================================================================
+# Held nets by kind
+# ============================================================================
+# Supplies, clocks and nets near their timing limits keep their wires, and
+# any other held net may be rerouted.
+set critical [dict create]
+set channel [open $out/critical_nets.txt]
+foreach name [split [string trim [read $channel]] "\n"] {
+  dict set critical $name 1
+}
+close $channel
+
+proc held_kind {net} {
+  global critical
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [dict exists $critical [$net getName]]} {
+    return F
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return F
+    }
+  }
+  return H
+}
+
+# ============================================================================
 # Route
 # ============================================================================
 set_thread_count 4
@@ -237,12 +262,39 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 global_route -allow_congestion -congestion_report_file $reports/eco_a1_congestion.rpt
 detailed_route -output_drc $reports/eco_a1_drc.rpt -droute_end_iter 12 -verbose 1
 
+# A fault that the router leaves against a held net that may be rerouted
+# sends that net into the next pass with the changed ones, as a corner
+# does. Any other fault stops the ECO.
 set channel [open $reports/eco_a1_drc.rpt]
-set markers [regexp -all {violation type} [read $channel]]
+set text [read $channel]
 close $channel
-if {$markers} {
-  error "eco_a1_route: the router left $markers violations in $reports/eco_a1_drc.rpt"
+set faults [regexp -all -inline {srcs:[^\n]*} $text]
+if {[llength $faults] != [regexp -all {violation type} $text]} {
+  error "eco_a1_route: a violation without its nets in $reports/eco_a1_drc.rpt"
 }
+set reroute {}
+foreach fault $faults {
+  set held {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $fault] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![dict exists $changed $name] && [held_kind $net] eq "H"} {
+      lappend held $name
+    }
+  }
+  if {![llength $held]} {
+    error "eco_a1_route: the router left a violation that no reroute mends ($fault) in $reports/eco_a1_drc.rpt"
+  }
+  lappend reroute {*}$held
+}
+set channel [open $out/route_violations.txt w]
+puts -nonewline $channel [join $faults "\n"]
+close $channel
+if {[llength $reroute]} {
+  set channel [open $out/extra_nets.txt a]
+  puts $channel [join [lsort -unique $reroute] "\n"]
+  close $channel
+}
+puts "eco_a1_route: [llength $faults] router violations[expr {[llength $reroute] ? ", held nets [lsort -unique $reroute] rerouted in the next pass" : ""}]"
 
 set open {}
 dict for {name flag} $changed {
@@ -270,26 +322,6 @@ close $channel
 # shape within a micron of them. Supplies, clocks and nets near their timing
 # limits keep their wires, and any other held net may be rerouted.
 set checked [dict create M2 1 M3 1]
-set critical [dict create]
-set channel [open $out/critical_nets.txt]
-foreach name [split [string trim [read $channel]] "\n"] {
-  dict set critical $name 1
-}
-close $channel
-
-proc held_kind {net} {
-  global critical
-  if {[$net getSigType] in {POWER GROUND CLOCK} || [dict exists $critical [$net getName]]} {
-    return F
-  }
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      return F
-    }
-  }
-  return H
-}
-
 proc via_items {via x y} {
   global checked
   set items {}
