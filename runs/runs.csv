@@ -34,3 +34,6 @@ r20,2026-12-25,fd7d24d A0 / 91c3c68 A1,signoff,28.8,0.0,10.0,0,0,8268,56168,49.8
 t20a,2026-12-25,aa9d3c0 work tree,groute,-5.8,-5.8,-2.1,0,not run,,,,outline frozen at RTL freeze (core 241.488 x 179.55 um; 47.2% starting utilization) on the mended RTL at four threads; place +15.2 / +10.3; tree +2.7 / +2.4
 r20b,2026-12-25,4006f6a eco_a1.tcl in r20's clone,signoff,,,,0,0,8268,,49.8,third A1 build on r20's A0 with the grant query through buffered request copies and inverters; 8 and 27 spares; equivalence and rtl and gatesim and setup and hold pass; fails slew of the new grant net (489.5 ps at SS) and one M4 end-of-line spacing on it and the die area
 t21a,2026-12-25,3ee9612 eco_a1.tcl on r20's A0,signoff --only,28.8,0.0,9.8,0,not run,8268,,49.8,A1 change 1 reaches its far grant load through two spare inverter pairs (12 and 27 spares); electrical and routing and equiv and slack pass; grant_available_n setup 175.2 ps (was 52.0); no M4 fault on the new wires
+r21,2026-12-25,2457698,signoff,14.5,0.0,10.2,0,0,8368,57193,50.2,frozen outline (45196.7 um2); A0 SIGNOFF PASS with every own check; core_clk skew 90.9 ps; 4073 hold cells; 17.08 mW outside the macros
+r21-a1,2026-12-25,3ee9612 in r21's clone,a1 route,,,,0,1,,,,A1 edit used 12 and 27 spares; the first route pass left one M2 short between the held net6272 and the tie net spare_7_low and the route script stopped
+r21b-a1,2026-12-25,6318708 in r21's clone,a1 signoff,14.5,0.0,10.2,0,2,8368,57193,50.2,net6272 rerouted in pass 2; sign-off passes every check but routing (2 M2 corner spacings at kept A0 via enclosures); every A1 own check passes; XOR zero below V1

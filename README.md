@@ -12,10 +12,10 @@ metal-only respin of the routed A0 database that refuses new-sequence
 allocations while the pool is low and saturates overflowing reference
 counts.
 
-![Routed A0 database, run r15](doc/figures/kva_final.png)
+![Routed A0 database, run r21](doc/figures/kva_final.png)
 
 The picture is drawn by `make picture` from the final A0 database of run
-r15. The left half gives the placement density, the right half the signal
+r21. The left half gives the placement density, the right half the signal
 wiring on M2 to M7. The sixteen table banks sit in two rows north of the
 lane logic, the seven register files in two columns on the east side, the
 gather, sequence and copy ports along the south edge in lane order, and the
@@ -50,45 +50,47 @@ own check. Its figures equal those of r13 and r14 (setup +3.5 ps, hold
 was not found. Both runs lie within the record check's tolerance of each
 other, as checked on A0 (see the run record).
 
-Main has changed since release 1.0 and is **not signed off**. Its RTL
-mends three faults (commit ed1802e): a fenced retry that met a busy engine
-lost its turn, a release's completion could leave ahead of the CANCELLED of
-its parked command, and the configuration reset reached registers that the
-core reads between cfg_clk edges. The functional constraints now time each
-reset pin through its synchronizer to the handshake outputs (commit
-cd79f81), and the documents close the ports from the first edge at least
-2.5 ns after a reset pin falls. The bench has tests that fail on the RTL
-before the mend, CI runs the A1 bench, and `make check-reset-paths` shows
-the reset fault, which no simulation can.
+Main has changed since release 1.0. Its RTL mends three faults (commit
+ed1802e): a fenced retry that met a busy engine lost its turn, a release's
+completion could leave ahead of the CANCELLED of its parked command, and
+the configuration reset reached registers that the core reads between
+cfg_clk edges. The functional constraints now time each reset pin through
+its synchronizer to the handshake outputs (commit cd79f81), and the
+documents close the ports from the first edge at least 2.5 ns after a
+reset pin falls. The bench has tests that fail on the RTL before the mend,
+CI runs the A1 bench, and `make check-reset-paths` shows the reset fault,
+which no simulation can.
 
-Run r20 (`runs/r20_mended_rtl.rst`) built both levels of it from an empty
-build folder with `make signoff`. A0 passed every sign-off check except the
-die-area goal (45,329 um2 against 45,200) and every own check, with setup
-+28.8 ps at SS, hold +10.0 ps at FF and 47.7 ps of core_clk skew. A1
-took three builds on r20's A0. The new netlist folds the pop grant into
-gates on buffered copies of `pop_request` and behind an inverter of
-`pop_available`, which change 1's query did not find, so the first two A1
-layouts were not equivalent to the patched RTL. With the query that
-follows both (third build, 8 and 27 spare cells), equivalence, the RTL
-comparison, every gate-level bench run, setup and hold and every A1 own
-check pass, the layout XOR with no difference below V1. A1 still
-fails the slew of the new grant net (six loads on one spare inverter, 489.5
-ps at SS), one end-of-line spacing on M4 between that net and a clock leaf,
-and the die area.
+At main, A0 is **signed off** and A1 is **not signed off**. Run r21
+(`runs/r21_frozen_outline.rst`) built both levels from an empty build
+folder with `make signoff`, A0's stages at commit 2457698 and A1 at
+commit 6318708, whose A0 inputs are those of 2457698. A0 gave SIGNOFF PASS
+and passed every own check, with setup +14.5 ps at SS, hold +10.2 ps at
+FF, 90.9 ps of core_clk skew and the frozen outline (45,196.7 um2). A1
+used 12 and 27 spare cells and none for hold, and passed every sign-off
+check but routing, and every own check, the layout XOR with no difference
+below V1. Sign-off's route check found two corner spacings on M2, each
+between the M2 enclosure of a kept A0 via of an A1 net and a held wire 26
+nm across and 18 nm along. The A1 corner pass flags facing corners only
+when they are within 20 nm in both directions, so it passed both. The item
+stands in `signoff/pending`.
 
-The floorplan sized the outline from the synthesized cell area, and the
-mended RTL synthesized 37 um2 larger, which added two rows. The floorplan
-now keeps the outline frozen at RTL freeze (core 241.488 x 179.55 um), at a
-starting utilization of 47.2%. Trial t20a ran it through global route
-at four threads, with no overflow and setup -5.8 ps and hold -2.1 ps in
-the flow's own estimate after the stage's repair, against +9.1 ps and +0.8
-ps in r20 at eight threads. No full build has run with it.
+The previous build of the mended RTL, run r20 (`runs/r20_mended_rtl.rst`),
+missed the die area, because the floorplan sized the outline from the
+synthesized area, which had grown by two rows. The floorplan now keeps the
+outline frozen at RTL freeze (core 241.488 x 179.55 um). On r20's A0, A1
+missed the slew of the grant net, which one spare gate drove to a load 155
+um from the others. That load is now reached through two pairs of spare
+inverters (trial t21a). The A1 route also sends a held net that the router
+leaves a violation against into its next pass (commit 6318708). Every
+ECO script and patch in the tree serves the new layout, so none is kept
+outside the build. Release 1.0's versions of them run at commit aaafa78.
 
 Release 1.0's flow was followed by a recovery of hold cells, clock skew and
 clock power (runs r18 and r19, `runs/r19_clean_build.rst`). Of its targets,
-r20 meets the skew (47.7 ps against 93.6 ps), and misses the hold delay
-cells (3,086 against at most 2,950) and the power outside the macros
-(17.00 mW against 16.95 mW). The open items are listed in
+r21 meets the skew (90.9 ps against 93.6 ps, where r20 reached 47.7 ps),
+and misses the hold delay cells (4,073 against at most 2,950) and the power
+outside the macros (17.08 mW against 16.95 mW). The open items are listed in
 `signoff/pending`. `make timing-causes` writes the hold cell and setup loss
 breakdown of a final database.
 
@@ -109,39 +111,41 @@ on the kit's typical-only placeholder views and are estimates.
 
 | Target | Limit | A0 (`kva`) | A1 (`kva_a1`) |
 |---|---|---|---|
-| Setup WNS at SS, func / shift | >= 0 | +6.7 ps / +1,236.9 ps | +6.7 ps |
-| Hold WNS at SS, TT and FF | >= 0 | +0.4 ps (FF) | +0.4 ps (FF) |
-| Port registers from the mean arrival | 5% of the period | 47.2 ps | met (`clocks` passes) |
-| Clock-pin slew at TT | <= 60 ps | 33.2 ps | met |
-| Data slew at SS | Liberty's 320 ps | met, no pin over | met |
-| cfg_clk mean arrival against core_clk | within 30 ps | +9.8 ps at SS, +4.5 ps at FF | met |
-| Every register from its clock's mean arrival (own) | 5% of the period | core_clk 47.9 ps, cfg_clk 9.0 ps at SS | core_clk 48.0 ps, cfg_clk 8.7 ps at SS |
-| Global skew and insertion at SS (own, reported) | | core_clk 93.6 ps, 312.7 to 406.3 ps | core_clk 93.6 ps, 312.7 to 406.4 ps |
-| Free-list loop setup slack at SS | >= 100 ps | 315.7 ps (flow report) | A1 grant paths 129.5 ps and more |
+| Setup WNS at SS, func / shift | >= 0 | +14.5 ps / +1,238.5 ps | +14.5 ps / +1,238.5 ps |
+| Hold WNS at SS, TT and FF | >= 0 | +10.2 ps (FF) | +10.2 ps (FF) |
+| Port registers from the mean arrival | 5% of the period | 42.3 ps | 42.3 ps |
+| Clock-pin slew at TT | <= 60 ps | 24.8 ps | 24.8 ps |
+| Data slew at SS | Liberty's 320 ps | met, no pin over | met, no pin over |
+| cfg_clk mean arrival against core_clk | within 30 ps | -7.5 ps at SS, -2.2 ps at FF | -7.4 ps at SS |
+| Every register from its clock's mean arrival (own) | 5% of the period | core_clk 48.6 ps, cfg_clk 11.0 ps at SS | core_clk 48.6 ps, cfg_clk 11.1 ps at SS |
+| Global skew and insertion at SS (own, reported) | | core_clk 90.9 ps, 328.2 to 419.1 ps | core_clk 90.9 ps, 328.2 to 419.1 ps |
+| Free-list loop setup slack at SS | >= 100 ps | 373.6 ps (flow report) | A1 grant paths 150.6 ps and more |
 | Translations per cycle, conflict-free | >= 8 | 8.0 | 8.0 |
 | Allocations and releases per cycle | >= 1 each | 1.0 and 1.0 | 1.0 and 1.0 |
 | Translation latency without conflicts | <= 7 cycles | 6 | 6 |
-| Instances, synthesized | about 48,000 | 48,898 | 49,497 (patched RTL, for equivalence only) |
-| Standard cells, final netlist | | 58,990 | 58,990 |
+| Instances, synthesized | about 48,000 | 49,385 | 49,677 (patched RTL, for equivalence only) |
+| Standard cells, final netlist | | 57,193 | 57,193 |
 | Die area | <= 45,200 um2 | 45,196.7 um2 (245.81 x 183.87 um) | same outline |
-| Starting / final utilization | 47% / | 47.4% / 50.9% | 50.9% |
+| Starting / final utilization | 47% / | 47.2% / 50.2% | 50.2% |
 | Aspect, long edge south | about 1.3:1 | 1.345 | same |
-| SLVT share of cells | <= 35% | 3.4% | same cells |
-| Static IR drop per rail | <= 3% | 2.22% (15.5 mV) | met (`ir` passes) |
-| Power at the workload | | 125.0 mW, 108.1 mW of it macros (estimate) | 125.0 mW |
+| SLVT share of cells | <= 35% | 3.7% | same cells |
+| Static IR drop per rail | <= 3% | 2.22% (15.5 mV) | 2.22% (15.5 mV) |
+| Power at the workload | | 125.2 mW, 108.1 mW of it macros (estimate) | 125.2 mW |
 | Signal / supply layers | M2-M7 / M8-M9 | met, no signal wire on M1, M8 or M9 | met |
-| Spare cells | 2-3% of cell area, 25 um | 2.14%, worst row site 22.5 um | 29 used |
-| Spare gates per A1 change | <= 30 | | 7 and 22, none for hold |
+| Spare cells | 2-3% of cell area, 25 um | 2.20%, worst row site 22.6 um | 39 used |
+| Spare gates per A1 change | <= 30 | | 12 and 27, none for hold |
 | Cells added, removed, moved, resized by A1 | 0 | | 0 |
 | Layout XOR below V1, A1 against A0 | 0 | | 0 on all 41 layers |
 | Equivalence to the RTL | proved | passes | passes against the patched RTL |
-| DRC, LVS, routing | clean | clean | clean |
+| DRC, LVS, routing | clean | clean | DRC and LVS clean; **routing: 2 corner spacings on M2** (open) |
 | Coverage, lines / branches | 90% / 90% | 100% / 99.8% | passes |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 | passes |
 
-Every figure is from release run r15's sign-off or own checks (commit
-aaafa78), except the loop and grant slacks, which are from the flow's final
-report and the ECO's report of the same run.
+Every figure is from run r21's sign-off or own checks (A0 stages at commit
+2457698, A1 at commit 6318708), except the loop and grant slacks, which are
+from the flow's final report and the A1 ECO's report of the same run.
+Release 1.0's figures (run r15) are in its run record,
+`runs/r15_release.rst`.
 
 The RTL was frozen at commit 1d84359 and has changed once since, at
 commit ed1802e, to mend three faults: a fenced retry that met a busy
