@@ -72,8 +72,10 @@ check but routing, and every own check, the layout XOR with no difference
 below V1. Sign-off's route check found two corner spacings on M2, each
 between the M2 enclosure of a kept A0 via of an A1 net and a held wire 26
 nm across and 18 nm along. The A1 corner pass flags facing corners only
-when they are within 20 nm in both directions, so it passed both. The item
-stands in `signoff/pending`.
+when they are within 20 nm in both directions, so it passed both. It
+also covers M2 and M3 only, and leaves faults above M3 to sign-off's route
+check, which found one on M4 in a build of run r20. The item stands in
+`signoff/pending`.
 
 The previous build of the mended RTL, run r20 (`runs/r20_mended_rtl.rst`),
 missed the die area, because the floorplan sized the outline from the
