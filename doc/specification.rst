@@ -1159,15 +1159,17 @@ buffers and inverters alone, so it stays on its chain.
 
 Every pin that changes net keeps the V1 via that A0 gave it. The nets of
 the change lose their wires and are routed in a separate session from the
-patched DEF, in which every other net is held as fixed wiring and each kept
-via is a pin on its M2 enclosure, so the new wiring starts on M2. The only
+patched DEF, in which every other net is held as fixed wiring, the router's
+patches included, and each kept via is a pin on its M2 enclosure, so the
+new wiring starts on M2. The only
 new V1 vias are on the outputs of spare gates that A0 left open. The
 session sees those pins' M1 strips shortened by half a via enclosure at
 each end, so that each new via and its M1 enclosure lie inside the pin's
 M1.
 
 The router does not see corner spacing (20 nm on M2 and M3) to held
-wires, so the session's result is checked for it on merged shapes. A new
+wires, so the session's result, patches included, is checked for it on
+merged shapes. A new
 line end that stops short of a held line end on the next track is
 extended past it by a patch that keeps the spacing, end-of-line and
 keep-out rules. Any other case reroutes the held net with the changed ones
@@ -1177,7 +1179,12 @@ violation that the router leaves against a held net that may be rerouted
 sends that net into the next pass in the same way, and any other stops
 the ECO. The routed nets, their A0 vias and the patches are spliced into the patched
 DEF, and the final DEF must hold A0's components, pins, supplies and every
-other net unchanged.
+other net unchanged. The router checks nothing between fixed shapes, such
+as a held wire and a kept via, so the final database goes through the
+router's checker as well: a marker between a changed net and a held net
+that may be rerouted sends that net into the next pass, and any other
+marker on a changed net is listed and left to the sign-off route check.
+At most six passes are run.
 
 Verification
 ============

@@ -9,7 +9,8 @@ Usage: eco_a1_corners.py ECO_FOLDER
 
 Reads corner_shapes.txt, written by the route session: one box a line,
 as net, kind, layer and the corners in database units. Kind R is a new
-wire of the route set and S an A0 via that one of its pins keeps, H a
+wire or router patch of the route set and S an A0 via that one of its
+pins keeps, H a
 held net that may be rerouted, F a held net that may not (supplies,
 clocks and nets on paths near their limits). Shapes of one net and layer
 are merged first, so that only the outline's corners count, and a corner

@@ -129,13 +129,143 @@ if {[file exists $out/extra_nets.txt]} {
 puts "eco_a1_route: $extra held nets rerouted for corner spacing"
 
 # ============================================================================
+# Patches of routed nets
+# ============================================================================
+# The router's patches (RECT in a DEF's wiring) are not shapes of the wire's
+# paths, so they are read from the DEF: a dictionary of each net's patches
+# as {layer x0 y0 x1 y1} in database units. A patch counts from the point
+# before it, on the layer that the path has reached there.
+proc via_layers {name} {
+  global block via_cache
+  if {![info exists via_cache($name)]} {
+    set via [$block findVia $name]
+    if {$via eq "NULL"} {
+      set via [[$block getTech] findVia $name]
+    }
+    if {$via eq "NULL"} {
+      error "eco_a1_route: unknown via $name in a DEF wiring"
+    }
+    set via_cache($name) [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+  }
+  return $via_cache($name)
+}
+
+proc def_patches {path nets} {
+  global dbu
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $text -> units]} {
+    error "eco_a1_route: $path has no UNITS"
+  }
+  set scale [expr {double($dbu) / $units}]
+  set start [string first "\nNETS " $text]
+  set end   [string first "\nEND NETS" $text $start]
+  if {$start < 0 || $end < 0} {
+    error "eco_a1_route: $path has no NETS section"
+  }
+  set patches [dict create]
+  foreach entry [lrange [split [string range $text $start $end] ";"] 0 end-1] {
+    if {[string first RECT $entry] < 0} {
+      continue
+    }
+    if {![regexp {^\s*(?:NETS \d+\s*)?- (\S+)} $entry -> name]} {
+      error "eco_a1_route: $path: a net entry without a name: [string range [string trim $entry] 0 80]"
+    }
+    if {![dict exists $nets $name]} {
+      continue
+    }
+    set wiring [regexp -indices -inline {\+ (ROUTED|FIXED|COVER|NOSHIELD) } $entry]
+    if {![llength $wiring]} {
+      error "eco_a1_route: $path: $name has a RECT outside its wiring"
+    }
+    set tokens [regexp -all -inline {\S+} [string range $entry [lindex $wiring 0 0] end]]
+    set layer ""
+    set x ""
+    set y ""
+    set count [llength $tokens]
+    for {set index 0} {$index < $count} {incr index} {
+      set token [lindex $tokens $index]
+      switch -- $token {
+        + {
+          if {[lindex $tokens [expr {$index + 1}]] ni {ROUTED FIXED COVER NOSHIELD}} {
+            break
+          }
+        }
+        ROUTED - FIXED - COVER - NOSHIELD - NEW {
+          set layer [lindex $tokens [incr index]]
+          set x ""
+          set y ""
+        }
+        ( - VIRTUAL {
+          if {$token eq "VIRTUAL"} {
+            incr index
+          }
+          set px [lindex $tokens [incr index]]
+          set py [lindex $tokens [incr index]]
+          if {$px ne "*"} {
+            set x $px
+          }
+          if {$py ne "*"} {
+            set y $py
+          }
+          while {[lindex $tokens [incr index]] ne ")"} {
+            if {$index >= $count} {
+              error "eco_a1_route: $path: $name has an unclosed point"
+            }
+          }
+        }
+        RECT {
+          lassign [lrange $tokens [expr {$index + 1}] [expr {$index + 6}]] open dx0 dy0 dx1 dy1 close
+          if {$open ne "(" || $close ne ")" || $x eq "" || $y eq "" || $layer eq ""} {
+            error "eco_a1_route: $path: $name has an unread RECT"
+          }
+          incr index 6
+          dict lappend patches $name [list $layer \
+            [expr {round(($x + min($dx0, $dx1)) * $scale)}] [expr {round(($y + min($dy0, $dy1)) * $scale)}] \
+            [expr {round(($x + max($dx0, $dx1)) * $scale)}] [expr {round(($y + max($dy0, $dy1)) * $scale)}]]
+        }
+        MASK - STYLE - TAPERRULE {
+          incr index
+        }
+        TAPER - N - S - E - W - FN - FS - FE - FW {
+        }
+        default {
+          if {$layer eq ""} {
+            error "eco_a1_route: $path: $name has a via before its layer"
+          }
+          lassign [via_layers $token] bottom top
+          if {$layer eq $bottom} {
+            set layer $top
+          } elseif {$layer eq $top} {
+            set layer $bottom
+          } else {
+            error "eco_a1_route: $path: $name has via $token off its layer $layer"
+          }
+        }
+      }
+    }
+  }
+  return $patches
+}
+
+# ============================================================================
 # Held wires
 # ============================================================================
 # The router moves any regular wire that is in its way, so every net but
 # the changed ones becomes special, with each shape of its wire as a special
-# wire shape. A via's origin is its shape less the via's own offset.
-set held   0
-set shapes 0
+# wire shape, its patches too. A via's origin is its shape less the via's
+# own offset.
+set held_nets [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $changed [$net getName]]} {
+    dict set held_nets [$net getName] 1
+  }
+}
+set held_patches [def_patches $out/patched.def $held_nets]
+set held    0
+set shapes  0
+set patched 0
 set walk   [odb::dbWirePathItr]
 set path   [odb::dbWirePath]
 set step   [odb::dbWirePathShape]
@@ -163,12 +293,20 @@ foreach net [$block getNets] {
         incr shapes
       }
     }
+    if {[dict exists $held_patches [$net getName]]} {
+      foreach patch [dict get $held_patches [$net getName]] {
+        lassign $patch layer x0 y0 x1 y1
+        odb::dbSBox_create $swire [[$block getTech] findLayer $layer] $x0 $y0 $x1 $y1 NONE
+        incr shapes
+        incr patched
+      }
+    }
     odb::dbWire_destroy $wire
   }
   $net setSpecial
   incr held
 }
-puts "eco_a1_route: $held nets held as $shapes special shapes, [dict size $changed] nets to route"
+puts "eco_a1_route: $held nets held as $shapes special shapes ($patched router patches), [dict size $changed] nets to route"
 
 # ============================================================================
 # A0 vias kept
@@ -227,31 +365,6 @@ if {[file exists $keepouts]} {
   }
   close $channel
   puts "eco_a1_route: $blocked corner keep-outs"
-}
-
-# ============================================================================
-# Held nets by kind
-# ============================================================================
-# Supplies, clocks and nets near their timing limits keep their wires, and
-# any other held net may be rerouted.
-set critical [dict create]
-set channel [open $out/critical_nets.txt]
-foreach name [split [string trim [read $channel]] "\n"] {
-  dict set critical $name 1
-}
-close $channel
-
-proc held_kind {net} {
-  global critical
-  if {[$net getSigType] in {POWER GROUND CLOCK} || [dict exists $critical [$net getName]]} {
-    return F
-  }
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      return F
-    }
-  }
-  return H
 }
 
 # ============================================================================
@@ -318,8 +431,8 @@ close $channel
 # ============================================================================
 # Shapes for the corner check
 # ============================================================================
-# The route set's wires (R) and A0 vias (S) on M2 and M3, and every held
-# shape within a micron of them. Supplies, clocks and nets near their timing
+# The route set's wires and patches (R) and A0 vias (S) on M2 and M3, and
+# every held shape within a micron of them, patches included. Supplies, clocks and nets near their timing
 # limits keep their wires, and any other held net may be rerouted.
 set checked [dict create M2 1 M3 1]
 proc via_items {via x y} {
@@ -350,8 +463,16 @@ proc note_shape {name kind item} {
   }
 }
 
+set route_patches [def_patches $out/routed.def $changed]
 dict for {name flag} $changed {
   set net  [$block findNet $name]
+  if {[dict exists $route_patches $name]} {
+    foreach patch [dict get $route_patches $name] {
+      if {[dict exists $checked [lindex $patch 0]]} {
+        note_shape $name R $patch
+      }
+    }
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     $walk begin $wire

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco_a1_vias.tcl  Pin shapes and A0 V1 vias of instance pins
+# eco_a1_vias.tcl  Pin shapes, A0 V1 vias and held-net kinds of the A1 ECO
 # ----------------------------------------------------------------------------
 # M1 shapes of a pin in block coordinates
 proc pin_boxes {iterm} {
@@ -79,4 +79,28 @@ proc pin_vias {iterm} {
     }
   }
   return $vias
+}
+
+# Kind of a net that the A1 route holds: F for supplies, clocks and nets on
+# paths near their timing limits (critical_nets.txt of the edit), which keep
+# their wires, and H for any other, which may be rerouted
+proc held_kind {net} {
+  global out critical
+  if {![info exists critical]} {
+    set critical [dict create]
+    set channel [open $out/critical_nets.txt]
+    foreach name [split [string trim [read $channel]] "\n"] {
+      dict set critical $name 1
+    }
+    close $channel
+  }
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [dict exists $critical [$net getName]]} {
+    return F
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return F
+    }
+  }
+  return H
 }
