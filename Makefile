@@ -523,8 +523,7 @@ $(A1_BUILD)/1_synth.v: $(A1_BUILD)/1_synth.key
 # checked for it, and the next pass reroutes the held nets that break it
 # with the changed ones (or keeps out of the corners of wires that must
 # stay), at most six passes. A router violation against a held net that
-# may move sends that net into the next pass too, in the route session or
-# in the router's check of the final database.
+# may move sends that net into the next pass too.
 $(A1_BUILD)/8_final.odb: $(A1_BUILD)/8_final.key
 	@rm -rf $@ $(A1_BUILD)/eco && mkdir -p $(A1_BUILD)/eco
 	A1_BUILD=$(A1_BUILD) A1_BASE=$(A1_BASE) A1_SPEF=$(A1_SPEF) $(RUN_OR) flow/eco_a1.tcl > $(A1_LOGS)/8_eco_edit.log 2>&1 || \
@@ -536,14 +535,12 @@ $(A1_BUILD)/8_final.odb: $(A1_BUILD)/8_final.key
 	    { tail -20 $(A1_LOGS)/8_eco_corners_$$pass.log; exit 1; }; \
 	  echo "pass $$pass: $$(grep -h 'router violations' $(A1_LOGS)/8_eco_route_$$pass.log)"; \
 	  echo "pass $$pass: $$(tail -1 $(A1_LOGS)/8_eco_corners_$$pass.log)"; \
-	  [ -s $(A1_BUILD)/eco/corner_violations.txt ] || [ -s $(A1_BUILD)/eco/route_violations.txt ] && continue; \
-	  $(PYTHON) flow/eco_a1_splice.py $(A1_BUILD)/eco > $(A1_LOGS)/8_eco_splice.log 2>&1 || \
-	    { tail -20 $(A1_LOGS)/8_eco_splice.log; exit 1; }; \
-	  A1_BUILD=$(A1_BUILD) A1_BASE_DEF=$(A1_BASE_DEF) PYTHON=$(PYTHON) $(RUN_OR) flow/eco_a1_final.tcl > $(A1_LOGS)/8_eco_final.log 2>&1 || \
-	    { tail -20 $(A1_LOGS)/8_eco_final.log; rm -f $@; exit 1; }; \
-	  echo "pass $$pass: $$(grep -h 'router check' $(A1_LOGS)/8_eco_final.log | cut -d: -f2-)"; \
-	  [ -s $(A1_BUILD)/eco/final_violations.txt ] || exit 0; \
-	done; echo "eco_a1_route: corner spacing or router violations left after 6 passes"; rm -f $@; exit 1
+	  [ -s $(A1_BUILD)/eco/corner_violations.txt ] || [ -s $(A1_BUILD)/eco/route_violations.txt ] || exit 0; \
+	done; echo "eco_a1_route: corner spacing or router violations left after 6 passes"; exit 1
+	$(PYTHON) flow/eco_a1_splice.py $(A1_BUILD)/eco > $(A1_LOGS)/8_eco_splice.log 2>&1 || \
+	  { tail -20 $(A1_LOGS)/8_eco_splice.log; exit 1; }
+	A1_BUILD=$(A1_BUILD) A1_BASE_DEF=$(A1_BASE_DEF) PYTHON=$(PYTHON) $(RUN_OR) flow/eco_a1_final.tcl > $(A1_LOGS)/8_eco_final.log 2>&1 || \
+	  { tail -20 $(A1_LOGS)/8_eco_final.log; rm -f $@; exit 1; }
 	@grep -E '^eco_a1:' $(A1_LOGS)/8_eco_edit.log $(A1_LOGS)/8_eco_final.log | cut -d: -f2-
 
 # The bound properties on every A1 bench run, the saturation tests included

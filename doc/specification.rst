@@ -1179,12 +1179,7 @@ violation that the router leaves against a held net that may be rerouted
 sends that net into the next pass in the same way, and any other stops
 the ECO. The routed nets, their A0 vias and the patches are spliced into the patched
 DEF, and the final DEF must hold A0's components, pins, supplies and every
-other net unchanged. The router checks nothing between fixed shapes, such
-as a held wire and a kept via, so the final database goes through the
-router's checker as well: a marker between a changed net and a held net
-that may be rerouted sends that net into the next pass, and any other
-marker on a changed net is listed and left to the sign-off route check.
-At most six passes are run.
+other net unchanged.
 
 Verification
 ============

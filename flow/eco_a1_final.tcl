@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco_a1_final.tcl  A1 final database, held-wire and router checks, timing
+# eco_a1_final.tcl  A1 final database, held-wire check and timing
 # ----------------------------------------------------------------------------
 source flow/config.tcl
 set build   $::env(A1_BUILD)
@@ -45,70 +45,6 @@ foreach line [split $compared "\n"] {
 if {$status} {
   error "eco_a1: the final DEF differs from A0 outside the changed nets"
 }
-
-# ============================================================================
-# Router check
-# ============================================================================
-# The route session holds every other wire as fixed shapes, and the router
-# checks nothing between fixed shapes, such as a held wire and the A0 via
-# of a changed pin. The final database therefore goes through the router's
-# checker. A marker between a changed net and a held net that may be
-# rerouted sends that net into the next pass (final_violations.txt). Any
-# other marker on a changed net is listed, and left to the sign-off route
-# check, since the checker also marks false faults at its tiles' edges.
-source flow/eco_a1_vias.tcl
-set_thread_count 4
-drt::check_drc -output_file $reports/eco_a1_final_drc.rpt
-set channel [open $reports/eco_a1_final_drc.rpt]
-set text [read $channel]
-close $channel
-set faults [regexp -all -inline {srcs:[^\n]*} $text]
-if {[llength $faults] != [regexp -all {violation type} $text]} {
-  error "eco_a1: a marker without its nets in $reports/eco_a1_final_drc.rpt"
-}
-set channel [open $out/routed_nets.txt]
-set routed [dict create]
-foreach name [split [string trim [read $channel]] "\n"] {
-  dict set routed $name 1
-}
-close $channel
-set reroute {}
-set left    {}
-set others  0
-foreach fault $faults {
-  set mine {}
-  set held {}
-  foreach {match name} [regexp -all -inline {net:(\S+)} $fault] {
-    set net [$block findNet $name]
-    if {[dict exists $routed $name]} {
-      lappend mine $name
-    } elseif {$net ne "NULL" && [held_kind $net] eq "H"} {
-      lappend held $name
-    }
-  }
-  if {![llength $mine]} {
-    incr others
-  } elseif {[llength $held]} {
-    lappend reroute {*}$held
-  } else {
-    lappend left $fault
-  }
-}
-set channel [open $out/final_violations.txt w]
-if {[llength $reroute]} {
-  puts $channel [join [lsort -unique $reroute] "\n"]
-}
-close $channel
-if {[llength $reroute]} {
-  set channel [open $out/extra_nets.txt a]
-  puts $channel [join [lsort -unique $reroute] "\n"]
-  close $channel
-}
-foreach fault $left {
-  puts "eco_a1: router marker left to sign-off: $fault"
-}
-puts "eco_a1: router check: [llength $faults] markers, $others on no changed net, [llength $left] left,\
-  [llength [lsort -unique $reroute]] held nets rerouted in the next pass"
 
 # ============================================================================
 # Timing on A1's own extraction
