@@ -36,7 +36,9 @@ import sys
 import klayout.db as kdb
 
 # CORNERSPACING CONVEXCORNER of M2 and M3. The corner's square counts, its
-# edges included, as the sign-off route check reads the rule.
+# edges included, as the sign-off route check reads the rule: two line ends
+# on neighbouring tracks that stop at the same coordinate, one each way,
+# face each other across the track spacing.
 SPACING = 20
 MIN_SPACE = 18    # SPACING of M2 and M3
 END_TO_END = 31   # ENDTOEND of the end-of-line spacing
@@ -154,7 +156,7 @@ def violations(layout):
                             continue
                         dx = ox - x
                         dy = oy - y
-                        if dx * sx <= 0 or dy * sy <= 0 or osx != -sx or osy != -sy:
+                        if dx * sx < 0 or dy * sy < 0 or dx == dy == 0 or osx != -sx or osy != -sy:
                             continue
                         if abs(dx) > SPACING or abs(dy) > SPACING:
                             continue
