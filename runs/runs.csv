@@ -37,3 +37,6 @@ t21a,2026-12-25,3ee9612 eco_a1.tcl on r20's A0,signoff --only,28.8,0.0,9.8,0,not
 r21,2026-12-25,2457698,signoff,14.5,0.0,10.2,0,0,8368,57193,50.2,frozen outline (45196.7 um2); A0 SIGNOFF PASS with every own check; core_clk skew 90.9 ps; 4073 hold cells; 17.08 mW outside the macros
 r21-a1,2026-12-25,3ee9612 in r21's clone,a1 route,,,,0,1,,,,A1 edit used 12 and 27 spares; the first route pass left one M2 short between the held net6272 and the tie net spare_7_low and the route script stopped
 r21b-a1,2026-12-25,6318708 in r21's clone,a1 signoff,14.5,0.0,10.2,0,2,8368,57193,50.2,net6272 rerouted in pass 2; sign-off passes every check but routing (2 M2 corner spacings at kept A0 via enclosures); every A1 own check passes; XOR zero below V1
+r22,2026-12-26,7bda842,signoff,14.5,0.0,10.2,0,0,8368,57193,50.2,new machine; A0 repeats r21 exactly; SIGNOFF PASS with every own check
+r22-a1,2026-12-26,50b24e8 in r22's clone,a1 signoff,14.5,0.0,10.2,0,4,8368,57193,50.2,held router patches kept in the A1 route; r21's two M2 faults gone; 4 M3 corner spacings between line ends that stop at the same y on neighbouring tracks; sign-off stopped after drc
+r22b-a1,2026-12-26,e88ee5b in r22's clone (A1 ECO at 04ffdf8),a1 signoff,14.5,0.0,10.2,0,0,8368,57193,50.2,corner pass counts line ends that stop at the same coordinate (11 mended in pass 2); A1 SIGNOFF PASS (29 passed) with every own check; XOR zero below V1

@@ -15,7 +15,7 @@ counts.
 ![Routed A0 database, run r21](doc/figures/kva_final.png)
 
 The picture is drawn by `make picture` from the final A0 database of run
-r21. The left half gives the placement density, the right half the signal
+r21, which run r22 repeated exactly. The left half gives the placement density, the right half the signal
 wiring on M2 to M7. The sixteen table banks sit in two rows north of the
 lane logic, the seven register files in two columns on the east side, the
 gather, sequence and copy ports along the south edge in lane order, and the
@@ -32,7 +32,7 @@ at `kva` and at `kva_a1`, every own check passed on each final database
 `check-xprop`, `check-properties`, and on A1 `check-properties-a1` and
 `check-xor`), and `signoff run signoff/NAME.toml --release` then passed at
 both levels against the figures that the run recorded in
-`runs/signoff.csv`. A0's stages through the views were built at commit
+`runs/signoff.csv` at that commit (the file now holds run r22's figures). A0's stages through the views were built at commit
 94fd3e5, whose A0 flow files are those of aaafa78, so make rebuilt none of
 them at aaafa78 (see the run record).
 
@@ -61,21 +61,25 @@ reset pin falls. The bench has tests that fail on the RTL before the mend,
 CI runs the A1 bench, and `make check-reset-paths` shows the reset fault,
 which no simulation can.
 
-At main, A0 is **signed off** and A1 is **not signed off**. Run r21
-(`runs/r21_frozen_outline.rst`) built both levels from an empty build
-folder with `make signoff`, A0's stages at commit 2457698 and A1 at
-commit 6318708, whose A0 inputs are those of 2457698. A0 gave SIGNOFF PASS
-and passed every own check, with setup +14.5 ps at SS, hold +10.2 ps at
+At main, A0 and A1 are **signed off**. Run r22
+(`runs/r22_held_patches.rst`) built both levels from an empty build
+folder on a new machine, A0's stages at commit 7bda842 (whose A0 inputs are
+those of 2457698) and A1 at commit 04ffdf8, and signed off with the
+pending list of commit e88ee5b. A0 repeated run r21 exactly and gave
+SIGNOFF PASS with every own check: setup +14.5 ps at SS, hold +10.2 ps at
 FF, 90.9 ps of core_clk skew and the frozen outline (45,196.7 um2). A1
-used 12 and 27 spare cells and none for hold, and passed every sign-off
-check but routing, and every own check, the layout XOR with no difference
-below V1. Sign-off's route check found two corner spacings on M2, each
-between the M2 enclosure of a kept A0 via of an A1 net and a held wire 26
-nm across and 18 nm along. The A1 corner pass flags facing corners only
-when they are within 20 nm in both directions, so it passed both. It
-also covers M2 and M3 only, and leaves faults above M3 to sign-off's route
-check, which found one on M4 in a build of run r20. The item stands in
-`signoff/pending`.
+used 12 and 27 spare cells and none for hold, and gave SIGNOFF PASS with
+every own check, the layout XOR with no difference below V1.
+
+The A1 route holds every other net's wiring as fixed shapes. It used to
+leave out the router's patches of those nets, so neither the router nor
+the A1 corner pass saw them; this caused run r21's two M2 corner faults.
+It now holds them (commit 2547ce6). The first A1 build of r22 then showed
+four M3 corner faults between line ends on neighbouring tracks that stop
+at the same coordinate, which the corner pass read as clear. The pass now
+counts them (commit 04ffdf8), and the second A1 build had no routing
+fault. The corner pass covers M2 and M3 only, and leaves faults above M3
+to sign-off's route check, which found one on M4 in a build of run r20.
 
 The previous build of the mended RTL, run r20 (`runs/r20_mended_rtl.rst`),
 missed the die area, because the floorplan sized the outline from the
@@ -90,7 +94,7 @@ outside the build. Release 1.0's versions of them run at commit aaafa78.
 
 Release 1.0's flow was followed by a recovery of hold cells, clock skew and
 clock power (runs r18 and r19, `runs/r19_clean_build.rst`). Of its targets,
-r21 meets the skew (90.9 ps against 93.6 ps, where r20 reached 47.7 ps),
+r22 meets the skew (90.9 ps against 93.6 ps, where r20 reached 47.7 ps),
 and misses the hold delay cells (4,073 against at most 2,950) and the power
 outside the macros (17.08 mW against 16.95 mW). The open items are listed in
 `signoff/pending`. `make timing-causes` writes the hold cell and setup loss
@@ -121,7 +125,7 @@ on the kit's typical-only placeholder views and are estimates.
 | cfg_clk mean arrival against core_clk | within 30 ps | -7.5 ps at SS, -2.2 ps at FF | -7.4 ps at SS |
 | Every register from its clock's mean arrival (own) | 5% of the period | core_clk 48.6 ps, cfg_clk 11.0 ps at SS | core_clk 48.6 ps, cfg_clk 11.1 ps at SS |
 | Global skew and insertion at SS (own, reported) | | core_clk 90.9 ps, 328.2 to 419.1 ps | core_clk 90.9 ps, 328.2 to 419.1 ps |
-| Free-list loop setup slack at SS | >= 100 ps | 373.6 ps (flow report) | A1 grant paths 150.6 ps and more |
+| Free-list loop setup slack at SS | >= 100 ps | 373.6 ps (flow report) | A1 grant paths 150.9 ps and more |
 | Translations per cycle, conflict-free | >= 8 | 8.0 | 8.0 |
 | Allocations and releases per cycle | >= 1 each | 1.0 and 1.0 | 1.0 and 1.0 |
 | Translation latency without conflicts | <= 7 cycles | 6 | 6 |
@@ -139,12 +143,12 @@ on the kit's typical-only placeholder views and are estimates.
 | Cells added, removed, moved, resized by A1 | 0 | | 0 |
 | Layout XOR below V1, A1 against A0 | 0 | | 0 on all 41 layers |
 | Equivalence to the RTL | proved | passes | passes against the patched RTL |
-| DRC, LVS, routing | clean | clean | DRC and LVS clean; **routing: 2 corner spacings on M2** (open) |
+| DRC, LVS, routing | clean | clean | clean |
 | Coverage, lines / branches | 90% / 90% | 100% / 99.8% | passes |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 | passes |
 
-Every figure is from run r21's sign-off or own checks (A0 stages at commit
-2457698, A1 at commit 6318708), except the loop and grant slacks, which are
+Every figure is from run r22's sign-off or own checks (A0 stages at commit
+7bda842, A1 at commit 04ffdf8), except the loop and grant slacks, which are
 from the flow's final report and the A1 ECO's report of the same run.
 Release 1.0's figures (run r15) are in its run record,
 `runs/r15_release.rst`.
